@@ -67,7 +67,10 @@
       "+test=tag_errors",
       "+test=config",
       "+test=registers",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=paced_source",
+      "+test=reset_in_run",
+      "+test=unread_tag_error"
     ],
     "timescale": "1ns/1ps"
   },

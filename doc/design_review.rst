@@ -20,10 +20,11 @@ plan or answered, and each has a testbench run or a flow run that covers it.
        takes 1,152 + 512 x 6 = 4,224 cycles, 8.25 cycles per gate rather than
        6 (6.25 at three lanes, 5.25 at four).
      - high
-     - The six cycles of the requirements are the delivery rate while a group
-       is read (12 / ``LANES``), held to 6.0 by a goal. The sustained rate is
-       stated, measured and recorded as a second figure. ``LANES`` stays chosen
-       by cell count.
+     - First answered by calling the six cycles of the requirements the
+       delivery rate while a group is read. That answer was wrong: the fixed
+       addresses cause the loss, not the size of the memory. Fixed by the
+       alternating layouts of the second review below (about 6.1 cycles per
+       gate). ``LANES`` stays chosen by cell count.
      - Bench run ``test=workload`` prints ``group_cycles_per_gate`` and
        ``sustained_cycles_per_gate``; sign-off goals
    * - Marks cleared at the end of a read lose the next ensemble's transmit 0,
@@ -32,9 +33,11 @@ plan or answered, and each has a testbench run or a flow run that covers it.
        written, and a group left with one-ensemble-old samples and no error.
      - medium
      - A transmit counts only when its gates 0 to 127 arrive in order after
-       the group's last start. Marks clear when the reader issues gate 0, and
-       gate 0 of transmit 0 clears all four. A core reset or a tag error clears
-       the transmit's mark, and the group drops and is counted.
+       the group's last start. Gate 0 of transmit 0 clears all four marks, and
+       the decision at the end of transmit 3 clears them again (at first the
+       reader's gate 0 did, which the alternating layouts no longer allow). A
+       core reset or a tag error clears the marks, and the group drops and is
+       counted.
      - Murphi models; bench runs ``test=core_reset`` (resets at several points
        of transmit 0), ``test=tag_errors`` (skipped gate, missing transmit) and
        ``test=workload`` (steady-state overlap of transmit 0 with a read)
@@ -93,3 +96,53 @@ plan or answered, and each has a testbench run or a flow run that covers it.
        choice of ``LANES``, and the outline is computed from that netlist.
      - Synthesis cell counts for ``LANES`` = 2, 3 and 4 in runs/; layout check
        script compares the count with 31,000
+
+Second review
+-------------
+
+The plan and the requirements were read a second time, with nothing run, and
+three cases came out of it. Each now has a bench run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With fixed addresses (slot t, block g) the next ensemble's transmit 0
+       of group g waits for group g's own read, although reading group 0
+       already frees a block in every macro. An ensemble takes 8.25 cycles
+       per gate at two lanes, and a beamformer at one beat every three cycles
+       falls about 381 cycles behind, because gate k of group 3's transmit 0
+       is offered at 2,304 + 3k cycles and freed at 2,304 + 6k.
+     - high
+     - Fixed in the plan and the RTL. Run (g, t) goes to slot (g + t) mod 4,
+       at block g and block t in alternate ensembles, so transmit t of the
+       next ensemble takes exactly the words that the read of group t frees.
+       The read words are turned into transmit order before the lanes, and a
+       write waits for whichever locked group owns its word.
+     - Bench runs ``test=workload`` (``sustained_cycles_per_gate``) and
+       ``test=paced_source`` (no cycle of ``iq_ready`` low at one beat every
+       three cycles); Murphi models
+   * - Marks that survive a dropped group could complete a later group from
+       samples of two ensembles, and a completion tested only at transmit 3
+       would take an old transmit 2 in place of a missing one.
+     - medium
+     - Already handled. A drop clears the group's marks, a lost run is a tag
+       error that clears every mark, and gate 0 of transmit 0 starts the
+       group afresh, so the marks only count the runs of one ensemble in
+       stream order. The decision now clears the marks whichever way it goes.
+     - Bench run ``test=reset_in_run`` (reset inside transmit 1, and a lost
+       transmit 2 in the next ensemble)
+   * - A tag error in the next ensemble clears the marks of a group that is
+       complete but unread, which opens its words to the waiting beat, so a
+       good ensemble is dropped or read with one new transmit.
+     - medium
+     - Already handled. A complete group is locked by a flag of its own that
+       only the read of its gate 127 clears, and a tag error clears marks
+       only. The plan and the specification now say so.
+     - Bench run ``test=unread_tag_error`` (sink held off, lost gate in the
+       next ensemble, with the group waiting and with it queued)
+

@@ -168,9 +168,10 @@ error, with the same result.
 Ensembles and groups
 --------------------
 
-The block keeps, for every group g and transmit t, a mark that says that slot
-t of group g holds a whole run of the current ensemble. A core reset clears all
-marks. The marks change as follows, in the order of the accepted beats:
+The block keeps, for every group g and transmit t, a mark that says that
+transmit t of group g has arrived as a whole run of the current ensemble. A
+core reset clears all marks. The marks change as follows, in the order of the
+accepted beats:
 
 #. Gate 0 of transmit 0 clears all four marks of its group, because it starts
    a new ensemble. Gate 0 of any other transmit clears that transmit's mark.
@@ -178,9 +179,14 @@ marks. The marks change as follows, in the order of the accepted beats:
 #. Gate 127 of an unbroken run sets the mark of its group and transmit.
 #. Gate 127 of transmit 3 then decides the ensemble. If all four marks are
    set, the group is complete and joins the read queue. Otherwise the group is
-   dropped, ``DROPPED`` increments and all four marks of the group are cleared.
-#. When the reader starts a complete group (its gate 0 is read), the group's
-   marks are cleared, so the next ensemble starts from nothing.
+   dropped and ``DROPPED`` increments. Either way all four marks of the group
+   are cleared at once, so the next ensemble of the group starts from nothing.
+
+Since the runs of one ensemble come in stream order, a group's marks are
+only ever set in the order 0, 1, 2, 3: any other order needs a tag error,
+which clears them. The marks belong to the ensemble being written, never to
+a complete group: once a group is complete, nothing that happens to later
+beats (tag errors, drops, breaks) changes it, and it is read whole.
 
 So a group is only ever read when all 512 of its beats of one ensemble arrived
 as four unbroken runs in stream order. A transmit cut by a core reset, a
@@ -198,13 +204,26 @@ with ``est_group`` set to the group. Beats of two groups never interleave.
 Slot ownership and back-pressure
 --------------------------------
 
-A complete group owns its memory words until they have been read. A beat of
-group g and gate k waits, with ``iq_ready`` low, while group g is complete and
-its gate k has not yet been read. Because the reader works through the gates
-in order and never waits for the writer, the next ensemble's transmit 0 follows
-the read of the previous ensemble gate by gate. This is the normal steady state
-with a fast source, and the beats of that transmit are accepted as soon as
-their gates have been read.
+A complete group owns its memory words until they have been read, and
+``iq_ready`` falls for a beat whose word still belongs to one. The memory
+holds one ensemble, 16 runs of 128 words, and the words that a run is
+written to alternate between two layouts from one ensemble to the next: the
+run of group g and transmit t takes, in one layout, the words that the run of
+group t and transmit g took in the other (the layouts are transposed).
+
+So the words of transmit t of the next ensemble, for all four groups, are
+those of group t of the previous ensemble, and a beat of transmit t and gate
+k waits, with ``iq_ready`` low, while group t is complete and its gate k has
+not yet been read. Reading group 0 frees the words for transmit 0 of all four
+groups, and so on, so the next ensemble's runs follow the reads gate by gate
+and no run waits for a group that is read after it.
+
+The layout changes at the first beat of transmit 0 that follows a beat of
+another transmit, and a core reset starts the first layout. In the one case
+where the stream loses exactly one whole ensemble and the layout does not
+change, a beat of group g, transmit t and gate k waits instead while group g
+is complete and its gate k has not yet been read. In every case a beat waits
+for exactly the complete group whose word it would overwrite.
 
 When a memory read and a beat's write meet in one cycle, the read goes first
 and the write follows one cycle later. This is not visible at the ports except
@@ -220,11 +239,17 @@ Throughput and latency
 
 The block has ``LANES`` correlator lanes (2, 3 or 4, set at synthesis; the ID
 register shows it). While a group is being read, one estimate beat leaves
-every 12 / ``LANES`` cycles, given an always-ready sink. The memory holds one
-ensemble, so a group's words are free only between its transmit 3 and the
-next ensemble's transmit 0. With an always-valid source an ensemble of 2,048
-beats then takes about 1,152 + 512 x 12 / ``LANES`` cycles, which is the
-sustained rate.
+every 12 / ``LANES`` cycles, given an always-ready sink. After the last gate
+of a group the reader spends two more slots of 12 / ``LANES`` cycles, which
+read nothing, before it starts the next group. Because the next ensemble's
+transmit t follows the read of group t (see above), the reader never waits
+for the writer once the first group of the next ensemble is complete, and an
+ensemble of 2,048 beats takes about 4 x 130 x 12 / ``LANES`` cycles with an
+always-valid source and an always-ready sink: 6.1 cycles a gate at two lanes.
+A source that offers a beat at most every 6 / ``LANES`` cycles (every third
+cycle at two lanes, which is what a beamformer can deliver when a gate spans
+one sample of the 40 MS/s ADC) is never held back: with an always-ready sink
+and the configuration in place, ``iq_ready`` stays high throughout.
 
 The testbench measures three figures in its sustained workload (source always
 valid, sink always ready, at least three full ensembles).

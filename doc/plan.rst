@@ -66,16 +66,46 @@ Data flow
 Corner-turn memory
 ------------------
 
-Each macro is an RM_IHPSG13_1P_512x64_c2_bm_bist. Macro (s, p) holds slot s,
-which is the transmit index, for line pair p (lines 2p and 2p+1), at address
-``group * 128 + gate``. A 64-bit word is the IQ of two lines. A beat therefore
-writes two macros, (tx, 0) and (tx, 1), and reading one gate of one group
-reads all eight macros at the same address, 512 bits, which is the whole
-ensemble of that gate for four lines. The bit mask is tied high, ``A_DLY`` is
-tied high as the datasheet asks, and the BIST port is tied off.
+Each macro is an RM_IHPSG13_1P_512x64_c2_bm_bist. Macro (s, p) holds slot s
+for line pair p (lines 2p and 2p+1), and a 64-bit word is the IQ of two
+lines. A slot has four blocks of 128 words, at address ``block * 128 +
+gate``. The run of group g and transmit t goes to slot (g + t) mod 4, at
+block g in the first layout and block t in the second, and the layout flips
+with every ensemble. A beat therefore writes the two macros of one slot, and
+reading one gate of one group reads all eight macros, each slot at its own
+block, 512 bits in all, which is the whole ensemble of that gate for four
+lines. The words stay in slot order up to the lanes, and each lane picks the
+words of an item by slot, (g + n) mod 4 for transmit n. Its one-hot word
+selects are registers loaded one item ahead, from the group that the corner
+turn is about to present, so the selection costs the lanes two more inputs
+in their word multiplexers. A 512-bit rotation into transmit order in the
+corner turn, tried first, added about 2,450 cells (the corner-turn layout run
+record). The bit mask is tied high, ``A_DLY`` is tied high as the datasheet asks, and the
+BIST port is tied off.
+
+The two layouts are transposes of each other: the run (g, t) of one ensemble
+takes the words of the run (t, g) of the one before. So reading group 0 of
+ensemble N frees the words of transmit 0 of all four groups of ensemble N+1,
+reading group 1 frees transmit 1, and so on, which is exactly the order in
+which they arrive. With one fixed layout (``group * 128 + gate`` in slot t)
+group g's words would only be free between its transmit 3 and the next
+ensemble's transmit 0, nothing would be readable while the 1,152 beats from
+transmit 1 of group 0 to transmit 3 of group 0 arrive, and an ensemble would
+take 8.3 cycles a gate at two lanes. A beamformer at one beat every three
+cycles would also be held back, since transmit 0 of group 3 would offer gate k
+at about 2,304 + 3k cycles after group 0 completes while the fixed layout
+frees it only at 2,304 + 6k.
+
+For example, in the first layout group 1 holds slot 1 block 1 (transmit 0),
+slot 2 block 1 (transmit 1), slot 3 block 1 and slot 0 block 1. In the second
+layout transmit 1 of groups 0 to 3 goes to slots 1, 2, 3 and 0 at block 1,
+which are the words that the read of group 1 has just freed.
 
 The transmit marks, the drop rule and the read order are those of the
-interface specification. The memory side adds three rules of its own.
+interface specification. The decision at gate 127 of transmit 3 clears the
+group's marks, and a complete group's lock and layout are kept apart from the
+marks, so that nothing the next ensemble does (tag errors, drops) reaches a
+group that waits to be read. The memory side adds three rules of its own.
 
 Arbitration. The arbiter is combinational from the registered read and write
 requests to the enables, write enables and address multiplexers of all eight
@@ -84,10 +114,25 @@ priority, because one transmit writes the same two banks for 128 beats in a
 row and would otherwise starve the reader. The losing write stays at the head
 of the skid buffer for one more cycle.
 
-Slot ownership. A write of group g and gate k waits while group g is complete
-(queued or being read) and its reader has not yet issued gate k. The lock ends
-when the reader issues gate 127. The reader never waits for the writer, so
-the two cannot deadlock, and ``est_ready`` reaches only the egress FIFO.
+Slot ownership. A write waits while its word belongs to a locked group
+(complete, queued or being read) whose gate k the reader has not yet issued.
+A group locked in the first layout owns block h of every slot, and one locked
+in the second layout owns slot h + b of every block b, so the check compares
+the write's slot and block with the four locks and their layouts. With the
+stream in order this is group t for a beat of transmit t, and group g only in
+the one case where a whole ensemble was lost and the layout did not flip. The
+lock ends when the reader issues gate 127. The reader never waits for the
+writer, so the two cannot deadlock, and ``est_ready`` reaches only the egress
+FIFO.
+
+Layout. The layout bit flips at the first accepted beat of transmit 0 that
+follows a beat of another transmit, and a core reset clears it. The ingest
+stage computes each beat's slot and block when it accepts the beat, so the
+address multiplexers see registers only. With the runs in order every run of
+one ensemble is in the same layout, because the bit can only flip between
+transmit 3 and transmit 0. Without a tag error the marks of a group are only
+set within one ensemble, so a group can only complete with its four runs in
+one layout, and the reader takes the layout that the group completed with.
 
 Reader cadence. The reader issues one gate slot every 12 / ``LANES`` core
 cycles while it has a group and a credit. After gate 127 of every group it
@@ -164,15 +209,15 @@ Throughput, latency and size
 ----------------------------
 
 While a group is read, one estimate beat leaves every 12 / ``LANES`` cycles,
-six at two lanes. The memory holds one ensemble, so group g's words are only
-free between its transmit 3 and the next ensemble's transmit 0. With an
-always-valid source nothing is readable while the 1,152 beats from transmit 1
-of group 0 to transmit 3 of group 0 arrive, and an ensemble takes about
-1,152 + 512 x 6 + 4 x 2 x 6 = 4,272 cycles at two lanes (the last term is the
-two flush slots of each group), 8.3 cycles per gate. A gate covers at least
-one sample of the 40 MS/s ADC, so in the system the beamformer delivers at
-most one beat every three cycles and the source, not the memory, sets the
-sustained rate.
+six at two lanes. Because the writes of the next ensemble follow the reads
+group by group, the reader never waits once the first group of the next
+ensemble is complete, and with an always-valid source an ensemble takes
+4 x (128 + 2) x 6 = 3,120 cycles at two lanes (the two flush slots of each
+group included), 6.09 cycles per gate. A gate covers at least one sample of
+the 40 MS/s ADC, so in the system the beamformer delivers at most one beat
+every three cycles. At that rate gate k of transmit t of the next ensemble
+arrives at least 770 cycles after group t's gate k has been read, even with
+all four groups waiting in the reader, so the source is never held back.
 
 The first estimate of a group must leave within 40 cycles of the group's last
 beat. Gate 0 needs the sums of gates 1 and 2, so the lanes alone take three

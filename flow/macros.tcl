@@ -5,7 +5,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
-set row_height 3.78
 set site_width 0.48
 
 # Banks by master and name
@@ -30,22 +29,33 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # Column stack, from south to north
 # Slots 3 and 2 face the south channel, slots 1 and 0 the north one, and
-# slots 2 and 1 sit back to back. Macro bottoms lie on the row grid.
-set channel 110.0
+# slots 2 and 1 sit back to back. Every pin edge lies 1 um inside a global
+# routing tile (7.2 um, 15 Metal2 pitches, counted from the die's origin), so
+# the tile that holds the pins is mostly channel. With a pin edge on a tile
+# boundary the pins fell into a tile of zero capacity, and global routing kept
+# overflow there however long it ran.
+set tile 7.2
+set pin_inset 1.0
+set channel [expr {16 * $tile - 2 * $pin_inset}]
 set back_gap 10.0
 set column_span [expr {4 * $sram_height + 2 * $channel + $back_gap}]
 
 # The plan's 2,225 x 1,480 um core puts the column 240 um above the core's
 # south edge, and the west column 80 um in. Both scale with the real core,
 # and the east column keeps 100 um clear above the keep-out.
+set core_y [expr {double([$core yMin]) / $dbu}]
 set scale_y [expr {240.0 / (1480.0 - 995.0)}]
 set column_bottom [expr {($core_height - $column_span) * $scale_y}]
-set keepout_clear [expr {$::env(KEEPOUT_SIZE) + 100.0 - double([$core yMin]) / $dbu}]
+set keepout_clear [expr {$::env(KEEPOUT_SIZE) + 100.0 - $core_y}]
 set column_bottom [expr {max($column_bottom, $keepout_clear)}]
-set slot_bottom(3) [expr {ceil($column_bottom / $row_height) * $row_height}]
-set slot_bottom(2) [expr {ceil(($slot_bottom(3) + $sram_height + $channel) / $row_height) * $row_height}]
-set slot_bottom(1) [expr {ceil(($slot_bottom(2) + $sram_height + $back_gap) / $row_height) * $row_height}]
-set slot_bottom(0) [expr {ceil(($slot_bottom(1) + $sram_height + $channel) / $row_height) * $row_height}]
+
+# Positions in die coordinates, pin edges first
+set south_pins [expr {ceil(($core_y + $column_bottom + $sram_height - $pin_inset) / $tile) * $tile + $pin_inset}]
+set north_pins [expr {ceil(($south_pins + $channel + 2 * $sram_height + $back_gap - $pin_inset) / $tile) * $tile + $pin_inset}]
+set slot_bottom(3) [expr {$south_pins - $sram_height - $core_y}]
+set slot_bottom(2) [expr {$south_pins + $channel - $core_y}]
+set slot_bottom(1) [expr {$north_pins - $sram_height - $core_y}]
+set slot_bottom(0) [expr {$north_pins + $channel - $core_y}]
 set slot_orient(0) R0
 set slot_orient(1) MX
 set slot_orient(2) R0
@@ -62,7 +72,6 @@ set column_left(1) [expr {floor(($core_width - $sram_width) / $site_width) * $si
 
 # Placement
 set core_x [expr {double([$core xMin]) / $dbu}]
-set core_y [expr {double([$core yMin]) / $dbu}]
 dict for {key inst} $banks {
     lassign [split $key ,] slot pair
     set x [expr {$core_x + $column_left($pair)}]

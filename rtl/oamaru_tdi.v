@@ -88,6 +88,9 @@ wire [1:0] write_tx;
 wire [6:0] write_gate;
 wire write_tag_error;
 wire write_run_done;
+wire write_layout;
+wire [1:0] write_slot;
+wire [1:0] write_block;
 wire write_grant;
 
 tdi_ingest u_ingest (
@@ -109,6 +112,9 @@ tdi_ingest u_ingest (
     .write_gate(write_gate),
     .write_tag_error(write_tag_error),
     .write_run_done(write_run_done),
+    .write_layout(write_layout),
+    .write_slot(write_slot),
+    .write_block(write_block),
     .write_grant(write_grant),
     .tag_errors(tag_errors)
 );
@@ -118,6 +124,8 @@ wire credit_return;
 wire slot_start;
 wire slot_gate_valid;
 wire [1:0] slot_group;
+wire slot_coming;
+wire [1:0] slot_coming_group;
 wire [6:0] slot_gate;
 wire [511:0] slot_data;
 
@@ -134,11 +142,16 @@ tdi_corner_turn #(
     .write_gate(write_gate),
     .write_tag_error(write_tag_error),
     .write_run_done(write_run_done),
+    .write_layout(write_layout),
+    .write_slot(write_slot),
+    .write_block(write_block),
     .write_grant(write_grant),
     .credit_return(credit_return),
     .slot_start(slot_start),
     .slot_gate_valid(slot_gate_valid),
     .slot_group(slot_group),
+    .slot_coming(slot_coming),
+    .slot_coming_group(slot_coming_group),
     .slot_gate(slot_gate),
     .slot_data(slot_data),
     .dropped(dropped),
@@ -167,6 +180,8 @@ generate
             .slot_start(slot_start),
             .slot_gate_valid(slot_gate_valid),
             .slot_group(slot_group),
+            .slot_coming(slot_coming),
+            .slot_coming_group(slot_coming_group),
             .slot_gate(slot_gate),
             .slot_data(slot_data),
             .lane_valid(lane_valid[lane]),

@@ -2,8 +2,9 @@
 // takes the beat that may arrive in the cycle after the buffer stops having
 // room. Each accepted beat is checked against the previous accepted beat for
 // the gate order within a run and the run order of the stream, and the verdict
-// travels with the beat. The head entry is the
-// write request and leaves when the corner turn grants its write.
+// travels with the beat, as do its memory slot and block in the layout of its
+// ensemble. The head entry is the write request and leaves when the corner
+// turn grants its write.
 module tdi_ingest (
     input clk,
     input rst_n,
@@ -23,6 +24,9 @@ module tdi_ingest (
     output [6:0] write_gate,
     output write_tag_error,
     output write_run_done,
+    output write_layout,
+    output [1:0] write_slot,
+    output [1:0] write_block,
     input write_grant,
     output [15:0] tag_errors
 );
@@ -35,8 +39,9 @@ reg [1:0] previous_tx;
 reg [6:0] expected_gate;
 reg run_intact;
 reg [15:0] error_count;
-reg [140:0] head;
-reg [140:0] spare;
+reg layout;
+reg [145:0] head;
+reg [145:0] spare;
 
 wire accept = iq_valid & ready;
 
@@ -66,6 +71,22 @@ always @(posedge clk or negedge rst_n) begin
         previous_tx <= iq_tx;
         expected_gate <= iq_gate + 7'd1;
         run_intact <= intact_next;
+    end
+end
+
+// memory layout
+// The layout flips at the first beat of transmit 0 after a beat of another
+// transmit, so every run of one ensemble lands in the same layout.
+wire layout_flip = previous_valid & (previous_tx != 2'd0) & (iq_tx == 2'd0);
+wire beat_layout = layout ^ layout_flip;
+wire [1:0] beat_slot = iq_group + iq_tx;
+wire [1:0] beat_block = beat_layout ? iq_tx : iq_group;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        layout <= 1'b0;
+    end else if (accept) begin
+        layout <= beat_layout;
     end
 end
 
@@ -104,7 +125,7 @@ end
 
 // The entries load whenever they may take a beat, valid or not, and count
 // alone says which hold one.
-wire [140:0] incoming = {run_done, tag_error, iq_gate, iq_tx, iq_group, iq_data};
+wire [145:0] incoming = {beat_block, beat_slot, beat_layout, run_done, tag_error, iq_gate, iq_tx, iq_group, iq_data};
 wire head_load = write_grant | (count == 2'd0);
 wire spare_load = (count == 2'd1) & ~write_grant;
 wire head_clk;
@@ -140,6 +161,9 @@ assign write_tx = head[131:130];
 assign write_gate = head[138:132];
 assign write_tag_error = head[139];
 assign write_run_done = head[140];
+assign write_layout = head[141];
+assign write_slot = head[143:142];
+assign write_block = head[145:144];
 assign tag_errors = error_count;
 
 endmodule

@@ -3,7 +3,9 @@
 // slot. Each item is rounded, its products and squares are formed in two
 // stages, the second of which adds them into the partial lag-one and lag-zero
 // sums of its line. The sums are presented with lane_valid once the last
-// item of the slot has been added.
+// item of the slot has been added. The slot's words come in memory slot order,
+// where transmit n of group g sits in slot (g + n) mod 4, and the lane picks
+// its words by slot.
 module tdi_lane #(
     parameter LANES = 3,
     parameter INDEX = 0
@@ -14,6 +16,8 @@ module tdi_lane #(
     input              slot_start,
     input              slot_gate_valid,
     input  [1:0]       slot_group,
+    input              slot_coming,
+    input  [1:0]       slot_coming_group,
     input  [6:0]       slot_gate,
     // A lane reads only the words of its own items.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -82,8 +86,6 @@ module tdi_lane #(
     end
 
     // item table
-    wire [31:0] current_words [0:ITEMS-1];
-    wire [31:0] previous_words [0:ITEMS-1];
     wire [1:0]  item_lines [0:ITEMS-1];
     wire        item_first_of_line [0:ITEMS-1];
     wire        item_includes_zero [0:ITEMS-1];
@@ -94,13 +96,74 @@ module tdi_lane #(
             localparam integer NUMBER = FIRST_ITEM + j;
             localparam integer LINE = NUMBER / 3;
             localparam integer TRANSMIT = NUMBER % 3 + 1;
-            assign current_words[j] = slot_data[(TRANSMIT * 4 + LINE) * 32 +: 32];
-            assign previous_words[j] = slot_data[((TRANSMIT - 1) * 4 + LINE) * 32 +: 32];
             assign item_lines[j] = LINE[1:0];
             assign item_first_of_line[j] = (j == 0) || (TRANSMIT == 1);
             assign item_includes_zero[j] = TRANSMIT == 1;
         end
     endgenerate
+
+    // word selects
+    // The candidates are the words of the lane's lines in every slot. Both
+    // selects are registers that already point at the words of the next
+    // item. The first item's selects load one cycle ahead of slot_start, from
+    // the group that the corner turn is about to present.
+    localparam integer LINE_LOW = FIRST_ITEM / 3;
+    localparam integer LINE_HIGH = (FIRST_ITEM + ITEMS - 1) / 3;
+    localparam integer LINES_SERVED = LINE_HIGH - LINE_LOW + 1;
+    localparam integer WORDS = 4 * LINES_SERVED;
+
+    reg  [WORDS-1:0] current_select;
+    reg  [WORDS-1:0] previous_select;
+    wire [ITEMS-1:0] next_item_hot;
+    wire [1:0]       next_group;
+    wire [3:0]       next_group_hot;
+    wire [WORDS-1:0] current_select_next;
+    wire [WORDS-1:0] previous_select_next;
+    wire [31:0]      candidate_words [0:WORDS-1];
+
+    assign next_item_hot = slot_coming ? {{(ITEMS - 1){1'b0}}, 1'b1} : {selected[ITEMS-2:0], selected[ITEMS-1]};
+    assign next_group = slot_coming ? slot_coming_group : (slot_start ? slot_group : held_group);
+    assign next_group_hot = 4'b0001 << next_group;
+
+    genvar c;
+    generate
+        for (c = 0; c < WORDS; c = c + 1) begin : candidates
+            localparam integer SLOT = c / LINES_SERVED;
+            localparam integer LINE = LINE_LOW + c % LINES_SERVED;
+            wire [ITEMS-1:0] current_terms;
+            wire [ITEMS-1:0] previous_terms;
+
+            assign candidate_words[c] = slot_data[(SLOT * 4 + LINE) * 32 +: 32];
+
+            for (j = 0; j < ITEMS; j = j + 1) begin : terms
+                localparam integer NUMBER = FIRST_ITEM + j;
+                localparam integer TRANSMIT = NUMBER % 3 + 1;
+                localparam integer CURRENT_GROUP = (SLOT - TRANSMIT + 4) % 4;
+                localparam integer PREVIOUS_GROUP = (SLOT - TRANSMIT + 5) % 4;
+
+                if (NUMBER / 3 == LINE) begin : own_line
+                    assign current_terms[j] = next_item_hot[j] & next_group_hot[CURRENT_GROUP];
+                    assign previous_terms[j] = next_item_hot[j] & next_group_hot[PREVIOUS_GROUP];
+                end else begin : other_line
+                    assign current_terms[j] = 1'b0;
+                    assign previous_terms[j] = 1'b0;
+                end
+            end
+
+            assign current_select_next[c] = |current_terms;
+            assign previous_select_next[c] = |previous_terms;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_select <= {WORDS{1'b0}};
+            previous_select <= {WORDS{1'b0}};
+        end else if (slot_coming | (issue & !issue_last)) begin
+            current_select <= current_select_next;
+            previous_select <= previous_select_next;
+        end
+    end
 
     // round
     wire [31:0] current_word;
@@ -113,16 +176,14 @@ module tdi_lane #(
     genvar b;
     generate
         for (b = 0; b < 32; b = b + 1) begin : select_bits
-            wire [ITEMS-1:0] current_column;
-            wire [ITEMS-1:0] previous_column;
+            wire [WORDS-1:0] column;
 
-            for (j = 0; j < ITEMS; j = j + 1) begin : columns
-                assign current_column[j] = current_words[j][b];
-                assign previous_column[j] = previous_words[j][b];
+            for (j = 0; j < WORDS; j = j + 1) begin : columns
+                assign column[j] = candidate_words[j][b];
             end
 
-            assign current_word[b] = |(current_column & selected);
-            assign previous_word[b] = |(previous_column & selected);
+            assign current_word[b] = |(column & current_select);
+            assign previous_word[b] = |(column & previous_select);
         end
     endgenerate
 

@@ -299,6 +299,7 @@ module tb_oamaru_tdi;
     int group;
     longint done_cycle;
     bit quiet;
+    bit layout;
   } group_t;
 
   beat_t source_queue[$];
@@ -323,19 +324,31 @@ module tb_oamaru_tdi;
   int groups_started = 0;
   real last_progress = 0.0;
 
-  // A complete group's gate k can only have been read, and its slot word
-  // rewritten, once at most 16 estimates plus the two gates of the range
-  // window wait ahead of it in the output.
+  // Memory layout
+  // Run (g, t) of the second layout takes the words of run (t, g) of the
+  // first, so a word is named by its run in the first layout.
+
+  bit layout = 0;
+
+  function automatic int first_layout_run(bit run_layout, int group, int tx);
+    return run_layout ? 4 * tx + group : 4 * group + tx;
+  endfunction
+
+  // A beat must not be accepted while a complete group that owns its word
+  // has that gate unread. The reader may take gate k while 16 estimates wait
+  // in the FIFO and two more gates of the range window are in flight, so a
+  // beat is early only when 18 or more estimates still leave before the
+  // owner's gate k.
   function automatic void check_slot_hold(beat_t beat);
+    int word = first_layout_run(layout, int'(beat.group), int'(beat.tx));
     int ahead = 0;
     foreach (expected[i]) begin
-      if (expected[i].group == int'(beat.group)) begin
-        ahead += int'(beat.gate) - (i == 0 ? out_gate : 0);
-        if (ahead >= 18)
-          fail($sformatf("beat (%0d, %0d, %0d) accepted while its gate of the complete group was %0d estimates from leaving",
-                         beat.group, beat.tx, beat.gate, ahead));
-        return;
-      end
+      for (int t = 0; t < 4; t++)
+        if (first_layout_run(expected[i].layout, expected[i].group, t) == word
+            && ahead + int'(beat.gate) - (i == 0 ? out_gate : 0) >= 18)
+          fail($sformatf("beat (%0d, %0d, %0d) accepted while gate %0d of complete group %0d (ensemble %0d, transmit %0d) was %0d estimates from leaving",
+                         beat.group, beat.tx, beat.gate, beat.gate, expected[i].group, expected[i].ensemble, t,
+                         ahead + int'(beat.gate) - (i == 0 ? out_gate : 0)));
       ahead += GATES - (i == 0 ? out_gate : 0);
     end
   endfunction
@@ -349,6 +362,8 @@ module tb_oamaru_tdi;
     bit tag_error;
     real now = $realtime;
 
+    if (t == 0 && previous_valid && previous.tx != 2'd0)
+      layout = !layout;
     check_slot_hold(beat);
 
     // A gate 0 must start the run after the previous one in stream order.
@@ -396,6 +411,7 @@ module tb_oamaru_tdi;
         entry.group = g;
         entry.done_cycle = cycle_count;
         entry.quiet = expected.size() == 0;
+        entry.layout = layout;
         expected.push_back(entry);
         groups_done++;
         done_history.record(now, groups_done & 65535);
@@ -466,6 +482,7 @@ module tb_oamaru_tdi;
   int gap_left = 0;
   int ready_percent = 100;
   int ready_phase_left = 0;
+  longint pace_next = 0;
 
   int lanes = 2;
   longint group_start_cycle = 0;
@@ -490,10 +507,25 @@ module tb_oamaru_tdi;
   longint core_release_cycle = 0;
   int ready_rise_min = 1000000;
   int ready_rise_max = -1;
+  bit config_in_place = 0;
+  int offered_stall_cycles = 0;
+  int idle_ready_low_cycles = 0;
+  real first_stall_time = -1.0;
+  longint last_accept_cycle = 0;
 
   function automatic bit source_may_offer();
+    longint edge_position = (cycle_count + 1) * lanes;
     if (source_mode == 0)
       return 1;
+
+    // Paced source, in steps of 1 / LANES cycle
+    if (source_mode == 2) begin
+      if (edge_position < pace_next)
+        return 0;
+      pace_next = (edge_position > pace_next ? edge_position : pace_next) + 6;
+      return 1;
+    end
+
     if (burst_left > 0) begin
       burst_left--;
       return 1;
@@ -613,6 +645,19 @@ module tb_oamaru_tdi;
       end
     end
 
+    // Input stalls once the configuration is in place
+    if (rst_n && iq_ready)
+      config_in_place = 1;
+    if (rst_n && config_in_place && !iq_ready) begin
+      if (iq_valid) begin
+        if (offered_stall_cycles == 0)
+          first_stall_time = now;
+        offered_stall_cycles++;
+      end else begin
+        idle_ready_low_cycles++;
+      end
+    end
+
     if (enable_off && iq_ready && now - enable_off_time > ENABLE_BOUND * period_ns)
       fail("iq_ready high more than 40 core cycles after CTRL.ENABLE was cleared");
 
@@ -630,6 +675,7 @@ module tb_oamaru_tdi;
       accept_beat(offered);
       offered_valid = 0;
       last_progress = now;
+      last_accept_cycle = cycle_count;
     end
 
     // Output stability and handshake
@@ -953,6 +999,7 @@ module tb_oamaru_tdi;
     out_gate = 0;
     previous_valid = 0;
     run_intact = 0;
+    layout = 0;
     for (int g = 0; g < 4; g++)
       for (int t = 0; t < 4; t++)
         mark[g][t] = 0;
@@ -964,6 +1011,7 @@ module tb_oamaru_tdi;
     groups_started = 0;
     core_reset_events.push_back(now);
     hold_previous = 0;
+    config_in_place = 0;
   endtask
 
   // With ENABLE set, iq_ready must rise once the first copy of the
@@ -1127,7 +1175,7 @@ module tb_oamaru_tdi;
     int order[5] = '{0, 5, 2, 4, 0};
     real group_rate;
     real sustained;
-    real ensemble_bound = (1152.0 + 512.0 * 12.0 / lanes) / 512.0;
+    real ensemble_bound = 4.0 * 130.0 * 12.0 / lanes / 512.0;
 
     source_mode = 0;
     sink_mode = 0;
@@ -1254,21 +1302,22 @@ module tb_oamaru_tdi;
     expect_scoreboard(1, 4, 0);
     check_counters_exact(1, 4, 0);
 
-    // Middle of a read, with the next transmit 0 trailing it
+    // Middle of the read of group 1, with the next transmit 1 trailing it
+    // Every run of the next transmit 0 is in by then, so all its groups drop.
     base = out_beat_count;
     push_ensemble(0);
     push_ensemble(3);
     wait_out_beats(base + GATES + 64);
     core_reset_pulse(8);
     wait_idle();
-    expect_scoreboard(1, 2, 2);
+    expect_scoreboard(1, 4, 0);
 
     // Clean ensemble afterwards
     apb_write_register(12'h008, 32'd0);
     push_ensemble(2);
     push_ensemble(4);
     wait_idle();
-    check_counters_exact(1, 2, 10);
+    check_counters_exact(1, 4, 8);
     read_all_registers();
 
     // Long core reset with a beat offered across it, so the configuration
@@ -1593,6 +1642,137 @@ module tb_oamaru_tdi;
     check_counters_exact(12, 9, 40);
   endtask
 
+  task automatic run_paced_source();
+    int order[4] = '{1, 6, 3, 7};
+    longint first_cycle;
+
+    source_mode = 2;
+    sink_mode = 0;
+    poller_on = 1;
+    first_cycle = cycle_count;
+    foreach (order[i])
+      push_ensemble(order[i]);
+    wait_idle();
+    poller_on = 0;
+
+    $display("FIGURE paced_stall_cycles %0d", offered_stall_cycles);
+    $display("paced source: %0d beats in %0d cycles, iq_ready low on %0d cycles with no beat offered",
+             accepted_count, last_accept_cycle - first_cycle, idle_ready_low_cycles);
+    if (offered_stall_cycles != 0)
+      fail($sformatf("paced source held back on %0d cycles, first at %0.3f ns", offered_stall_cycles,
+                     first_stall_time));
+    check_counters_exact(0, 0, 16);
+  endtask
+
+  // Core reset released during group 0, transmit 1, with the source going
+  // on at a later gate of that run. The rest of the ensemble follows.
+  task automatic reset_during_run(int ensemble, int last_before, int first_after);
+    int base = accepted_count + source_queue.size() + int'(offered_valid);
+    for (int g = 0; g < 4; g++)
+      push_run(ensemble, g, 0);
+    push_run(ensemble, 0, 1, 0, last_before);
+    wait_accepted(base + 4 * GATES + last_before + 1);
+    fork
+      core_reset_pulse(6);
+      begin
+        #(3.0 * period_ns);
+        push_run(ensemble, 0, 1, first_after, 127);
+        for (int t = 1; t < 4; t++)
+          for (int g = 0; g < 4; g++)
+            if (t != 1 || g != 0)
+              push_run(ensemble, g, t);
+      end
+    join
+  endtask
+
+  task automatic run_reset_in_run();
+    poller_on = 1;
+
+    // Reads of the previous ensemble in progress at the reset
+    push_ensemble(0);
+    reset_during_run(1, 40, 61);
+    push_ensemble(3);
+    push_ensemble(6);
+    wait_idle();
+    expect_scoreboard(1, 4, 8);
+    check_counters_exact(1, 4, 8);
+
+    // Next ensemble without its group 0, transmit 2 run
+    reset_during_run(5, 90, 100);
+    for (int t = 0; t < 4; t++)
+      for (int g = 0; g < 4; g++)
+        if (g != 0 || t != 2)
+          push_run(2, g, t);
+    push_ensemble(4);
+    push_ensemble(7);
+    wait_idle();
+    expect_scoreboard(2, 8, 8);
+    check_counters_exact(2, 8, 8);
+  endtask
+
+  task automatic push_ensemble_losing(int ensemble, int group, int tx, int gate);
+    for (int t = 0; t < 4; t++)
+      for (int g = 0; g < 4; g++)
+        if (g == group && t == tx) begin
+          push_run(ensemble, g, t, 0, gate - 1);
+          push_run(ensemble, g, t, gate + 1, 127);
+        end else begin
+          push_run(ensemble, g, t);
+        end
+  endtask
+
+  task automatic run_unread_tag_error();
+    int base;
+
+    poller_on = 1;
+
+    // Group 1 at the head of the read queue and held by the sink
+    // The stream starts at group 1 after the core reset, so group 0 drops.
+    sink_hold = 1;
+    base = accepted_count;
+    for (int t = 0; t < 4; t++)
+      for (int g = 0; g < 4; g++)
+        if (g != 0 || t != 0)
+          push_run(3, g, t);
+    push_ensemble_losing(5, 1, 0, 1);
+    push_ensemble(0);
+    wait_accepted(base + 15 * GATES + GATES + 2);
+    expect_scoreboard(1, 1, 3);
+    #5000.0;
+    if (expected.size() != 3 || expected[0].group != 1 || expected[0].ensemble != 3 || out_gate != 0)
+      fail("testbench scenario does not hold group 1 unread at the head of the read queue");
+
+    // No complete group owns the words of the next transmit 0, so every one
+    // of its beats and gate 0 of the transmit 1 run after it must be in.
+    if (accepted_count < base + 19 * GATES)
+      fail($sformatf("stream held at beat %0d of the next ensemble with only group 1 unread",
+                     accepted_count - base - 15 * GATES));
+    sink_hold = 0;
+    wait_idle();
+    expect_scoreboard(1, 3, 9);
+    check_counters_exact(1, 3, 9);
+
+    // Group 1 queued behind group 0, whose read the sink holds
+    // The tag error can only arrive once the next ensemble's transmit 0 has
+    // passed the read of group 0, so it meets group 0 still leaving.
+    sink_hold = 1;
+    base = accepted_count;
+    push_ensemble(6);
+    push_ensemble_losing(7, 1, 0, 1);
+    push_ensemble(2);
+    wait_accepted(base + ENSEMBLE_BEATS);
+    #5000.0;
+    if (expected.size() != 4 || expected[0].group != 0 || out_gate != 0 || !iq_valid || iq_ready)
+      fail("testbench scenario does not hold the next transmit 0 behind an unread group 0");
+    sink_hold = 0;
+    wait_accepted(base + ENSEMBLE_BEATS + GATES + 2);
+    if (expected.size() < 2 || expected[0].group != 0 || expected[1].group != 1 || expected[1].ensemble != 6)
+      fail("testbench scenario: the tag error does not meet group 1 queued behind group 0");
+    wait_idle();
+    expect_scoreboard(2, 5, 19);
+    check_counters_exact(2, 5, 19);
+  endtask
+
   task automatic run_config();
     logic [31:0] value;
     int base;
@@ -1782,6 +1962,9 @@ module tb_oamaru_tdi;
       "config": run_config();
       "registers": run_registers();
       "protocol": run_protocol();
+      "paced_source": run_paced_source();
+      "reset_in_run": run_reset_in_run();
+      "unread_tag_error": run_unread_tag_error();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
