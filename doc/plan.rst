@@ -339,11 +339,13 @@ utilization is the cell area of the scan-inserted synthesized netlist plus the
 macro area, over the core area. The eight macros take 8 x 784.48 x 191.34 =
 1.2008 mm2. With the cell area A of the netlist, the core area is
 (A + 1.2008 mm2) / 0.53 and the core width is the square root of 1.5 times
-that. For A = 0.55 mm2 this gives a core of 3.30 mm2, 2,225 by 1,484 um. The
-netlist of commit 02871ab has 0.704 mm2 of cells, tie cells included, which
-gives a core of 2,318.9 by 1,546.0 um inside a die of 2,364.0 by 1,576.3 um.
-The outline is fixed at RTL freeze from that day's netlist, and until then
-the floorplan step derives it from each new netlist.
+that. For A = 0.55 mm2 this gives a core of 3.30 mm2, 2,225 by 1,484 um.
+
+The RTL is frozen at commit df4b544. Its netlist has 0.7123 mm2 of cells,
+tie cells included, which gives a core of 2,324.64 by 1,549.80 um (3.6027 mm2)
+inside a die of 2,369.76 by 1,580.04 um (3.7443 mm2). The outline is fixed at
+these figures in the flow settings. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

@@ -37,9 +37,15 @@ export SYNTH_HIERARCHICAL = 0
 # while the instances in the RTL's clock gate wrapper are kept as they are.
 
 # Floorplan
-# The outline is derived from the scan-inserted netlist in netlist.tcl.
+# The outline is fixed at RTL freeze (commit df4b544). netlist.tcl derived it
+# from that netlist: 712,335 um2 of cells (ABC buffers out, scan flip-flops
+# and tie cells in) and 1,200,819 um2 of macros at 53%, 1.5:1. The derivation
+# still runs when DIE_AREA is left empty, and the floorplan check holds the
+# core to 53%.
 export CORE_UTIL_PERCENT = 53
 export CORE_ASPECT = 1.5
+export DIE_AREA = 0 0 2369.760 1580.040
+export CORE_AREA = 22.560 15.120 2347.200 1564.920
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/netlist.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/keepout.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl

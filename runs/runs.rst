@@ -142,3 +142,12 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - not run
      - n/a
      - clock_tree_current.rst
+   * - Corner-turn layouts, commit df4b544 (outline derived, 6 threads)
+     - detailed placement
+     - +0.15
+     - 0.00
+     - not read
+     - not routed
+     - not run
+     - 1.913
+     - corner_turn_layout.rst
