@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 .PHONY: all test ci model model-broken cases model-check function signoff
 
-all: flow-final
+all: flow-final flow-views
 
 # The test command: everything that CI runs
 test: ci
@@ -37,9 +37,9 @@ model:
 model-broken:
 	$(MAKE) -C model broken
 
-# Bench, mutants and the locked limits through the sign-off command
+# Bench, coverage, mutants and the locked limits through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 # Every level from a clean checkout to the GDS, then the sign-off command and
 # the project's own checks on the final database. It takes hours.

@@ -57,7 +57,7 @@ BACKEND_HASH_final := $(call backend_hash,$(BACKEND_SETTINGS) flow/check_layout.
 # With flow.mk included too, the placed database is made first.
 BACKEND_PLACED_STAMP = $(if $(FLOW_STAMPS),$(FLOW_STAMPS)/place.done)
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-congestion flow-layout-check flow-layout-check-test backend-inputs
+.PHONY: flow-cts flow-grt flow-route flow-final flow-views flow-congestion flow-layout-check flow-layout-check-test backend-inputs
 
 $(BACKEND_STAMPS)/%.sha: backend-inputs
 	@mkdir -p $(@D)
@@ -111,6 +111,23 @@ $(BACKEND_STAMPS)/final.done: $(BACKEND_STAMPS)/final.sha $(BACKEND_STAMPS)/rout
 	$(BACKEND_ORFS) do-finish do-gds
 	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
 	$(BACKEND_CHECK) > $(BACKEND_REPORTS)/check_layout.txt; status=$$?; cat $(BACKEND_REPORTS)/check_layout.txt; exit $$status
+	touch $@
+
+# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+VIEWS_DIR = build/views
+flow-views: $(BACKEND_STAMPS)/views.done
+$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/final.done flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+		VIEWS_ODB=$(BACKEND_RESULTS)/6_final.odb VIEWS_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+		VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+			openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
+			</dev/null > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS_DIR)/oamaru_tdi.gds
+	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/oamaru_tdi.spef
+	cp constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
 	touch $@
 
 # Keep-out, signal layers and TopMetal2 in the final GDS and DEF

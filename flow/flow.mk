@@ -84,12 +84,16 @@ flow-check: flow-place
 flow-early: flow-place
 	signoff run signoff/oamaru_tdi.toml --early $(FLOW_PLACED)
 
-# The floorplan check must fail on a database with one macro turned by 90 degrees.
+# The floorplan check must fail on a database with one macro turned by 90
+# degrees, and on a planned size that the netlist misses by more than 10%.
 flow-check-test: flow-place
 	$(FLOW_CHECK_ENV) CHECK_BREAK=rotate-macro openroad -exit -no_init scripts/check_floorplan.tcl \
 		</dev/null > $(FLOW_REPORTS)/check_floorplan_rotated.txt 2>&1; test $$? -ne 0
 	grep '^FAIL orientation' $(FLOW_REPORTS)/check_floorplan_rotated.txt
 	grep -q '^CHECK FLOORPLAN FAIL' $(FLOW_REPORTS)/check_floorplan_rotated.txt
+	$(FLOW_CHECK_ENV) CHECK_BREAK=planned-cells openroad -exit -no_init scripts/check_floorplan.tcl \
+		</dev/null > $(FLOW_REPORTS)/check_floorplan_size.txt 2>&1; test $$? -ne 0
+	grep '^FAIL cell_count' $(FLOW_REPORTS)/check_floorplan_size.txt
 
 flow-ci: flow-check flow-check-test flow-early
 

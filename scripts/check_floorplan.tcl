@@ -79,9 +79,13 @@ foreach inst $banks {
     set name [$inst getName]
     set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
     verdict macro_inside:$name $inside
+    # The pin edge lies 1 um inside a global-routing tile of 7.2 um.
+    set pin_edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+    set tile [expr {round(7.2 * $dbu)}]
+    set inset [expr {[$inst getOrient] eq "MX" ? $pin_edge % $tile : $tile - $pin_edge % $tile}]
     set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0 \
-        && ([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
-    verdict macro_grid:$name $on_grid "([um [$box xMin]], [um [$box yMin]])"
+        && ([$box xMin] - [$core xMin]) % $site_width == 0 && $inset == round(1.0 * $dbu)}]
+    verdict macro_grid:$name $on_grid "([um [$box xMin]], [um [$box yMin]], pin edge [um $inset] um into its tile)"
     verdict macro_fixed:$name [$inst isFixed]
     foreach other $banks {
         if {$other ne $inst && [string compare $name [$other getName]] < 0 && [overlaps $box [$other getBBox]]} {
@@ -397,6 +401,23 @@ set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorpla
 # most 0.15 points on this core; 0.3 covers the tie cells added later.
 set target [dict get $settings CORE_UTIL_PERCENT]
 verdict utilization [expr {abs($utilization - $target) <= 0.3}] [format "(%.2f%%, %d cells)" $utilization $cells]
+
+# Size against the planned 31,000 cells, within 10%
+# The count is the floorplan's netlist (ABC buffers out, scan flip-flops in)
+# without its tie cells.
+set planned_cells 31000
+if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "planned-cells"} {
+    set planned_cells 25000
+    puts "planted: planned size taken as $planned_cells cells"
+}
+set logic_cells 0
+foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in {sg13g2_tiehi sg13g2_tielo}} continue
+    incr logic_cells
+}
+verdict cell_count [expr {abs($logic_cells - $planned_cells) <= 0.1 * $planned_cells}] \
+    [format "(%d cells, %+.1f%% against %d)" $logic_cells [expr {100.0 * ($logic_cells - $planned_cells) / $planned_cells}] $planned_cells]
 
 puts [expr {$failures ? "CHECK FLOORPLAN FAIL ($failures)" : "CHECK FLOORPLAN PASS"}]
 exit [expr {$failures ? 1 : 0}]
