@@ -219,11 +219,13 @@ groups, and so on, so the next ensemble's runs follow the reads gate by gate
 and no run waits for a group that is read after it.
 
 The layout changes at the first beat of transmit 0 that follows a beat of
-another transmit, and a core reset starts the first layout. In the one case
-where the stream loses exactly one whole ensemble and the layout does not
-change, a beat of group g, transmit t and gate k waits instead while group g
-is complete and its gate k has not yet been read. In every case a beat waits
-for exactly the complete group whose word it would overwrite.
+another transmit, and that beat is already written in the new layout. A core
+reset starts the first layout. When no beat of transmit 0 is accepted between
+two ensembles (all four transmit 0 runs lost, for example), the layout does
+not change, and a beat of group g, transmit t and gate k then waits while
+group g is complete in the same layout and its gate k has not yet been read.
+In every case a beat waits for exactly the complete group whose word it would
+overwrite.
 
 When a memory read and a beat's write meet in one cycle, the read goes first
 and the write follows one cycle later. This is not visible at the ports except
@@ -242,10 +244,13 @@ register shows it). While a group is being read, one estimate beat leaves
 every 12 / ``LANES`` cycles, given an always-ready sink. After the last gate
 of a group the reader spends two more slots of 12 / ``LANES`` cycles, which
 read nothing, before it starts the next group. Because the next ensemble's
-transmit t follows the read of group t (see above), the reader never waits
-for the writer once the first group of the next ensemble is complete, and an
-ensemble of 2,048 beats takes about 4 x 130 x 12 / ``LANES`` cycles with an
-always-valid source and an always-ready sink: 6.1 cycles a gate at two lanes.
+transmit t follows the read of group t (see above), the reader works without
+a pause from one ensemble to the next. With an always-valid source and an
+always-ready sink an ensemble of 2,048 beats takes about 4 x 130 x 12 /
+``LANES`` cycles, 6.1 cycles a gate at two lanes. At three and four lanes the
+memory itself is the limit instead: every gate read takes the memory for one
+cycle, so an ensemble needs at least 2,048 + 512 = 2,560 cycles, 5.0 cycles a
+gate.
 A source that offers a beat at most every 6 / ``LANES`` cycles (every third
 cycle at two lanes, which is what a beamformer can deliver when a gate spans
 one sample of the 40 MS/s ADC) is never held back: with an always-ready sink

@@ -119,14 +119,16 @@ Slot ownership. A write waits while its word belongs to a locked group
 A group locked in the first layout owns block h of every slot, and one locked
 in the second layout owns slot h + b of every block b, so the check compares
 the write's slot and block with the four locks and their layouts. With the
-stream in order this is group t for a beat of transmit t, and group g only in
-the one case where a whole ensemble was lost and the layout did not flip. The
+stream in order this is group t for a beat of transmit t, and group g only
+when no transmit 0 beat arrived between two ensembles, so that the layout did
+not flip. The
 lock ends when the reader issues gate 127. The reader never waits for the
 writer, so the two cannot deadlock, and ``est_ready`` reaches only the egress
 FIFO.
 
 Layout. The layout bit flips at the first accepted beat of transmit 0 that
-follows a beat of another transmit, and a core reset clears it. The ingest
+follows a beat of another transmit, and that beat is written in the new
+layout. A core reset clears the bit. The ingest
 stage computes each beat's slot and block when it accepts the beat, so the
 address multiplexers see registers only. With the runs in order every run of
 one ensemble is in the same layout, because the bit can only flip between
@@ -213,7 +215,9 @@ six at two lanes. Because the writes of the next ensemble follow the reads
 group by group, the reader never waits once the first group of the next
 ensemble is complete, and with an always-valid source an ensemble takes
 4 x (128 + 2) x 6 = 3,120 cycles at two lanes (the two flush slots of each
-group included), 6.09 cycles per gate. A gate covers at least one sample of
+group included), 6.09 cycles per gate. At three and four lanes the memory
+port sets the pace instead, since 2,048 writes and 512 reads need 2,560
+cycles an ensemble, 5.0 cycles per gate. A gate covers at least one sample of
 the 40 MS/s ADC, so in the system the beamformer delivers at most one beat
 every three cycles. At that rate gate k of transmit t of the next ensemble
 arrives at least 770 cycles after group t's gate k has been read, even with

@@ -9,8 +9,8 @@ THREADS := 4
 MODELS := messages pipeline
 
 # broken variants and the violation each must report
-MESSAGES_BROKEN := 1 2 3 4 5 6 7 8
-PIPELINE_BROKEN := 1 2 3 4 5 6 7
+MESSAGES_BROKEN := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+PIPELINE_BROKEN := 1 2 3 4 5 6 7 8 9 10 11
 
 EXPECT_messages_1 := write overwrites a word that a complete group has not read
 EXPECT_messages_2 := group written without a fault was dropped
@@ -20,14 +20,25 @@ EXPECT_messages_5 := group read out of completion order
 EXPECT_messages_6 := gate read returns a word of another ensemble
 EXPECT_messages_7 := complete message for a group that is still locked
 EXPECT_messages_8 := deadlock
+EXPECT_messages_9 := write overwrites a word that a complete group has not read
+EXPECT_messages_10 := group written without a fault was dropped
+EXPECT_messages_11 := gate read returns a word of another run
+EXPECT_messages_12 := gate read returns a word of another ensemble
+EXPECT_messages_13 := write overwrites a word that a complete group has not read
+EXPECT_messages_14 := write overwrites a word that a complete group has not read
+EXPECT_messages_15 := write overwrites a word that a complete group has not read
 
 EXPECT_pipeline_1 := read and write drive the same bank in one cycle
 EXPECT_pipeline_2 := write granted to a gate its locked group has not issued
-EXPECT_pipeline_3 := reader and writer update one group's marks in one cycle
+EXPECT_pipeline_3 := gate read returns a word of another ensemble
 EXPECT_pipeline_4 := deadlock
 EXPECT_pipeline_5 := output FIFO overflow
 EXPECT_pipeline_6 := group written without a fault was dropped
-EXPECT_pipeline_7 := gate read returns a word of another ensemble
+EXPECT_pipeline_7 := group written without a fault was dropped
+EXPECT_pipeline_8 := reader waits for the writer
+EXPECT_pipeline_9 := gate read returns a word of another run
+EXPECT_pipeline_10 := write of transmit t waits for a group other than t
+EXPECT_pipeline_11 := reader waits for the writer
 
 BROKEN := $(foreach v,$(MESSAGES_BROKEN),messages_$(v)) $(foreach v,$(PIPELINE_BROKEN),pipeline_$(v))
 

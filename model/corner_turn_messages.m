@@ -5,6 +5,7 @@ const
 
   GROUPS: 2;
   TRANSMITS: 2;
+  SLOTS: 2;
   GATES: 3;
   BEATS: GROUPS * TRANSMITS * GATES;
   RESETS: 2;
@@ -17,19 +18,29 @@ const
   GATE0_ERROR_BREAKS_RUN: VARIANT = 4;
   READ_NEWEST_FIRST: VARIANT = 5;
   READER_WAITS_FOR_WRITE: VARIANT = 8;
+  HOLD_BY_WRITING_GROUP: VARIANT = 9;
+  CLEAR_AT_READ_START: VARIANT = 10;
+  LAYOUT_NOT_RECORDED: VARIANT = 11 | VARIANT = 12;
+  ERROR_CLEARS_UNREAD: VARIANT = 13;
+  HOLD_BEFORE_TOGGLE: VARIANT = 14;
+  HOLD_BY_TRANSMIT: VARIANT = 15;
 
   -- checks
   CHECK_OWNERSHIP: VARIANT != 6 & VARIANT != 7;
   CHECK_DATA: VARIANT != 7;
+  CHECK_RUN: VARIANT != 12;
 
 type
   group_t: 0..GROUPS-1;
   tx_t: 0..TRANSMITS-1;
+  slot_t: 0..SLOTS-1;
+  block_t: 0..GROUPS-1;
   gate_t: 0..GATES-1;
   gate_count_t: 0..GATES;
   queue_index_t: 0..GROUPS-1;
   queue_count_t: 0..GROUPS;
   gap_t: 0..BEATS-1;
+  layout_t: 0..1;
 
   -- 0 this ensemble, 1 the previous one, 2 older or never written
   age_t: 0..2;
@@ -50,38 +61,116 @@ var
   resets_left: 0..RESETS;
   clean: array [group_t] of boolean;
 
-  -- ingest
+  -- ingest, with the layout of the run in progress
   have_prev: boolean;
   prev: beat_t;
-  run_ok: array [group_t] of array [tx_t] of boolean;
+  layout: layout_t;
+  run_layout: array [group_t] of array [tx_t] of layout_t;
 
-  -- group state
-  written: array [group_t] of array [tx_t] of boolean;
-  locked: array [group_t] of boolean;
-  lock_age: array [group_t] of age_t;
+  -- marks hold the layout their run was written in
+  mark: array [group_t] of array [tx_t] of layout_t;
 
-  -- completion queue
+  -- complete groups
+  unread: array [group_t] of boolean;
+  group_layout: array [group_t] of layout_t;
   queue: array [queue_index_t] of group_t;
   queued: queue_count_t;
-  ticket: array [group_t] of queue_index_t;
 
   -- reader
   reader: reader_t;
   rgroup: group_t;
   rnext: gate_count_t;
 
-  -- memory, one ensemble age per word
-  age: array [group_t] of array [tx_t] of array [gate_t] of age_t;
+  -- memory
+  age: array [slot_t] of array [block_t] of array [gate_t] of age_t;
+  writer: array [slot_t] of array [block_t] of array [gate_t] of group_t;
+
+  -- checker state
+  locked: array [group_t] of boolean;
+  lock_age: array [group_t] of age_t;
+  ticket: array [group_t] of queue_index_t;
+  pending: array [slot_t] of array [block_t] of array [gate_t] of boolean;
 
 
-function unread(g: group_t; k: gate_t): boolean;
+function slot_of(g: group_t; t: tx_t): slot_t;
 begin
-  return locked[g] & !(reader = READING & rgroup = g & rnext > k);
+  return (g + t) % SLOTS;
+end;
+
+function block_of(g: group_t; t: tx_t; l: layout_t): block_t;
+begin
+  if l = 0 then
+    return g;
+  else
+    return t;
+  end;
+end;
+
+-- the words of group h, as the write guard sees them
+function occupies(h: group_t; l: layout_t; s: slot_t; b: block_t): boolean;
+begin
+  if l = 0 then
+    return b = h;
+  else
+    return s = (h + b) % SLOTS;
+  end;
+end;
+
+function waits_for(h: group_t; k: gate_t): boolean;
+begin
+  return unread[h] & !(reader = READING & rgroup = h & rnext > k);
+end;
+
+function layout_for(b: beat_t): layout_t;
+begin
+  if b.t = 0 & have_prev & prev.t != 0 then
+    return 1 - layout;
+  else
+    return layout;
+  end;
+end;
+
+function read_layout(g: group_t): layout_t;
+begin
+  if LAYOUT_NOT_RECORDED then
+    return layout;
+  else
+    return group_layout[g];
+  end;
+end;
+
+function holds(h: group_t; b: beat_t): boolean;
+var
+  l: layout_t;
+begin
+  if !waits_for(h, b.k) then
+    return false;
+  end;
+  if HOLD_BY_WRITING_GROUP then
+    return h = b.g;
+  end;
+  if HOLD_BY_TRANSMIT then
+    return h = b.t;
+  end;
+  if HOLD_BEFORE_TOGGLE then
+    l := layout;
+  else
+    l := layout_for(b);
+  end;
+  return occupies(h, read_layout(h), slot_of(b.g, b.t), block_of(b.g, b.t, l));
 end;
 
 function held(b: beat_t): boolean;
 begin
-  return HOLD_RULE & unread(b.g, b.k);
+  if !HOLD_RULE then
+    return false;
+  end;
+  for h: group_t do
+    if holds(h, b) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function last_beat(b: beat_t): boolean;
@@ -116,21 +205,26 @@ end;
 procedure clear_marks(g: group_t);
 begin
   for t: tx_t do
-    written[g][t] := false;
+    undefine mark[g][t];
   end;
 end;
 
 procedure advance();
 begin
   if last_beat(pos) then
-    for g: group_t do
-      for t: tx_t do
+    for s: slot_t do
+      for b: block_t do
         for k: gate_t do
-          if age[g][t][k] < 2 then
-            age[g][t][k] := age[g][t][k] + 1;
+          if age[s][b][k] = 1 then
+            undefine writer[s][b][k];
+          end;
+          if age[s][b][k] < 2 then
+            age[s][b][k] := age[s][b][k] + 1;
           end;
         end;
       end;
+    end;
+    for g: group_t do
       if locked[g] then
         lock_age[g] := lock_age[g] + 1;
       end;
@@ -152,6 +246,9 @@ end;
 
 -- group state receives a completion
 procedure complete(g: group_t);
+var
+  s: slot_t;
+  b: block_t;
 begin
   if locked[g] then
     error "complete message for a group that is still locked";
@@ -161,10 +258,22 @@ begin
   end;
 
   for t: tx_t do
+    if mark[g][t] != layout then
+      error "complete group written in two layouts";
+    end;
+  end;
+
+  for t: tx_t do
+    s := slot_of(g, t);
+    b := block_of(g, t, layout);
     for k: gate_t do
-      if age[g][t][k] != 0 then
+      if age[s][b][k] != 0 then
         error "complete group holds a word of another ensemble";
       end;
+      if writer[s][b][k] != g then
+        error "complete group holds a word of another run";
+      end;
+      pending[s][b][k] := true;
     end;
   end;
 
@@ -174,6 +283,8 @@ begin
   queue[queued] := g;
   ticket[g] := queued;
   queued := queued + 1;
+  unread[g] := true;
+  group_layout[g] := layout;
   locked[g] := true;
   lock_age[g] := 0;
 end;
@@ -181,13 +292,18 @@ end;
 -- group state receives a write
 procedure write_beat(b: beat_t);
 var
+  s: slot_t;
+  block: block_t;
   in_sequence: boolean;
   cut: boolean;
   tag_error: boolean;
   unbroken: boolean;
   full: boolean;
 begin
-  if CHECK_OWNERSHIP & unread(b.g, b.k) then
+  layout := layout_for(b);
+  s := slot_of(b.g, b.t);
+  block := block_of(b.g, b.t, layout);
+  if CHECK_OWNERSHIP & pending[s][block][b.k] then
     error "write overwrites a word that a complete group has not read";
   end;
 
@@ -201,7 +317,8 @@ begin
   end;
   tag_error := !in_sequence | cut;
 
-  age[b.g][b.t][b.k] := 0;
+  age[s][block][b.k] := 0;
+  writer[s][block][b.k] := b.g;
 
   -- marks
   if b.k = 0 then
@@ -209,12 +326,12 @@ begin
       clear_marks(b.g);
       clean[b.g] := true;
     else
-      written[b.g][b.t] := false;
+      undefine mark[b.g][b.t];
     end;
     if GATE0_ERROR_BREAKS_RUN & tag_error then
-      undefine run_ok[b.g][b.t];
+      undefine run_layout[b.g][b.t];
     else
-      run_ok[b.g][b.t] := true;
+      run_layout[b.g][b.t] := layout;
     end;
   end;
 
@@ -224,34 +341,40 @@ begin
         clear_marks(g);
       end;
     else
-      written[b.g][b.t] := false;
+      undefine mark[b.g][b.t];
+    end;
+    if ERROR_CLEARS_UNREAD then
+      for g: group_t do
+        unread[g] := false;
+      end;
     end;
     if b.k != 0 then
-      undefine run_ok[b.g][b.t];
+      undefine run_layout[b.g][b.t];
     end;
   end;
 
   if b.k = GATES-1 then
-    unbroken := !isundefined(run_ok[b.g][b.t]) & !tag_error;
-    undefine run_ok[b.g][b.t];
+    unbroken := !isundefined(run_layout[b.g][b.t]) & !tag_error;
     if unbroken then
-      written[b.g][b.t] := true;
+      if run_layout[b.g][b.t] != layout then
+        error "run written in two layouts";
+      end;
+      mark[b.g][b.t] := layout;
     end;
+    undefine run_layout[b.g][b.t];
 
-    -- evaluation at the last gate of the last transmit
+    -- decision at the last gate of the last transmit
     if b.t = TRANSMITS-1 then
       full := true;
       for t: tx_t do
-        full := full & written[b.g][t];
+        full := full & !isundefined(mark[b.g][t]);
       end;
       if full then
         complete(b.g);
-      else
-        if clean[b.g] then
-          error "group written without a fault was dropped";
-        end;
-        clear_marks(b.g);
+      elsif clean[b.g] then
+        error "group written without a fault was dropped";
       end;
+      clear_marks(b.g);
     end;
   end;
 
@@ -276,26 +399,35 @@ begin
   presented := false;
   gap := 0;
   resets_left := RESETS;
+  have_prev := false;
+  undefine prev;
+  layout := 0;
   for g: group_t do
     clean[g] := false;
+    unread[g] := false;
+    undefine group_layout[g];
     locked[g] := false;
     undefine lock_age[g];
     undefine ticket[g];
     for t: tx_t do
-      undefine run_ok[g][t];
-      written[g][t] := false;
-      for k: gate_t do
-        age[g][t][k] := 2;
-      end;
+      undefine run_layout[g][t];
+      undefine mark[g][t];
     end;
   end;
-  have_prev := false;
-  undefine prev;
   undefine queue;
   queued := 0;
   reader := IDLE;
   undefine rgroup;
   undefine rnext;
+  for s: slot_t do
+    for b: block_t do
+      for k: gate_t do
+        age[s][b][k] := 2;
+        undefine writer[s][b][k];
+        pending[s][b][k] := false;
+      end;
+    end;
+  end;
 end;
 
 
@@ -336,23 +468,33 @@ rule "core reset"
 ==>
 begin
   resets_left := resets_left - 1;
+  have_prev := false;
+  undefine prev;
+  layout := 0;
   for g: group_t do
     clean[g] := false;
+    unread[g] := false;
+    undefine group_layout[g];
     locked[g] := false;
     undefine lock_age[g];
     undefine ticket[g];
     for t: tx_t do
-      undefine run_ok[g][t];
-      written[g][t] := false;
+      undefine run_layout[g][t];
+      undefine mark[g][t];
     end;
   end;
-  have_prev := false;
-  undefine prev;
   undefine queue;
   queued := 0;
   reader := IDLE;
   undefine rgroup;
   undefine rnext;
+  for s: slot_t do
+    for b: block_t do
+      for k: gate_t do
+        pending[s][b][k] := false;
+      end;
+    end;
+  end;
 end;
 
 
@@ -398,30 +540,42 @@ begin
 end;
 
 rule "reader issues a gate"
-  reader = READING & !(READER_WAITS_FOR_WRITE & presented & pos.g = rgroup)
+  reader = READING & !(READER_WAITS_FOR_WRITE & presented & holds(rgroup, pos))
 ==>
 var
   k: gate_t;
+  s: slot_t;
+  b: block_t;
 begin
   k := rnext;
-  if !locked[rgroup] then
-    error "gate issued for a group that is not locked";
-  end;
 
-  if CHECK_DATA then
-    for t: tx_t do
-      if age[rgroup][t][k] != lock_age[rgroup] then
+  -- words the reader addresses
+  for t: tx_t do
+    s := slot_of(rgroup, t);
+    b := block_of(rgroup, t, read_layout(rgroup));
+    if CHECK_DATA then
+      if age[s][b][k] != lock_age[rgroup] then
         error "gate read returns a word of another ensemble";
+      end;
+      if CHECK_RUN & writer[s][b][k] != rgroup then
+        error "gate read returns a word of another run";
       end;
     end;
   end;
 
-  if k = 0 & !CLEAR_AT_READ_END then
+  -- words the group owns
+  for t: tx_t do
+    pending[slot_of(rgroup, t)][block_of(rgroup, t, group_layout[rgroup])][k] := false;
+  end;
+
+  if k = 0 & CLEAR_AT_READ_START then
     clear_marks(rgroup);
   end;
 
   rnext := rnext + 1;
   if rnext = GATES then
+    unread[rgroup] := false;
+    undefine group_layout[rgroup];
     locked[rgroup] := false;
     undefine lock_age[rgroup];
     reader := FLUSHING;
