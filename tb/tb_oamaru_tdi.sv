@@ -12,6 +12,7 @@ module tb_oamaru_tdi;
   localparam real FLOOR_SETTLE_NS = 1000.0;
   localparam int LATENCY_BOUND = 40;
   localparam int ENABLE_BOUND = 40;
+  localparam int ENABLE_TOGGLES = 40;
   localparam real GROUP_RATE_BOUND = 6.0;
   localparam real CONFIG_NS = 300.0;
 
@@ -499,7 +500,14 @@ module tb_oamaru_tdi;
   int core_release_edges = 1000;
 
   bit enable_off = 0;
-  real enable_off_time = 0.0;
+  real ctrl_write_time = 0.0;
+  longint ctrl_write_cycle = 0;
+  bit enable_toggling = 0;
+  bit enable_watch = 0;
+  int enable_fall_min = 1000000;
+  int enable_fall_max = -1;
+  int enable_rise_min = 1000000;
+  int enable_rise_max = -1;
   real last_edge_time = -1.0;
   real accept_deadline = -1.0;
   real ready_deadline = -1.0;
@@ -658,8 +666,29 @@ module tb_oamaru_tdi;
       end
     end
 
-    if (enable_off && iq_ready && now - enable_off_time > ENABLE_BOUND * period_ns)
+    if (enable_off && iq_ready && now - ctrl_write_time > ENABLE_BOUND * period_ns)
       fail("iq_ready high more than 40 core cycles after CTRL.ENABLE was cleared");
+
+    // Response to the CTRL.ENABLE writes of the toggle sequence
+    if (enable_watch && rst_n) begin
+      int delay = int'(cycle_count - ctrl_write_cycle);
+      if (enable_off && !iq_ready) begin
+        if (delay < enable_fall_min)
+          enable_fall_min = delay;
+        if (delay > enable_fall_max)
+          enable_fall_max = delay;
+        enable_watch = 0;
+      end else if (!enable_off && iq_ready) begin
+        if (delay < enable_rise_min)
+          enable_rise_min = delay;
+        if (delay > enable_rise_max)
+          enable_rise_max = delay;
+        enable_watch = 0;
+      end else if (!enable_off && now > ctrl_write_time + CONFIG_NS + 8.0 * period_ns) begin
+        fail("iq_ready still low 300 ns after CTRL.ENABLE was set");
+        enable_watch = 0;
+      end
+    end
 
     if (accept_deadline > 0.0) begin
       if (iq_valid && iq_ready)
@@ -818,7 +847,9 @@ module tb_oamaru_tdi;
         REG_CTRL: begin
           ctrl_enable = request_wdata[0];
           enable_off = !request_wdata[0];
-          enable_off_time = now;
+          ctrl_write_time = now;
+          ctrl_write_cycle = cycle_count;
+          enable_watch = enable_toggling;
         end
         REG_NOISE_FLOOR: begin
           noise_floor = int'(request_wdata[7:0]);
@@ -1161,6 +1192,9 @@ module tb_oamaru_tdi;
       fail("estimate beats missing at the end of the run");
     if (ready_rise_max >= 0)
       $display("iq_ready rose %0d to %0d core cycles after a core reset release", ready_rise_min, ready_rise_max);
+    if (enable_fall_max >= 0)
+      $display("iq_ready fell %0d to %0d and rose %0d to %0d core cycles after CTRL.ENABLE writes",
+               enable_fall_min, enable_fall_max, enable_rise_min, enable_rise_max);
     check_counters_exact(tag_history.current, drop_history.current, done_history.current);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1835,6 +1869,22 @@ module tb_oamaru_tdi;
     push_ensemble(3);
     wait_idle();
     check_counters_exact(0, 0, 8);
+
+    // CTRL.ENABLE cleared and set again with no group unread
+    // We spread the writes over the phases of the configuration handshake,
+    // because a take-over that is late at only some phases passes one write.
+    enable_toggling = 1;
+    for (int i = 0; i < ENABLE_TOGGLES; i++) begin
+      repeat (random_below(8)) @(posedge pclk);
+      apb_write_register(12'h004, 32'h0);
+      #(ENABLE_BOUND * period_ns + 100.0 + random_below(400));
+      enable_watch = 0;
+      repeat (random_below(8)) @(posedge pclk);
+      apb_write_register(12'h004, 32'h1);
+      wait (!enable_watch);
+      #(random_below(300));
+    end
+    enable_toggling = 0;
   endtask
 
   task automatic run_registers();
