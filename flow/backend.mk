@@ -57,7 +57,7 @@ BACKEND_HASH_final := $(call backend_hash,$(BACKEND_SETTINGS) flow/check_layout.
 # With flow.mk included too, the placed database is made first.
 BACKEND_PLACED_STAMP = $(if $(FLOW_STAMPS),$(FLOW_STAMPS)/place.done)
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-views flow-congestion flow-layout-check flow-layout-check-test backend-inputs
+.PHONY: flow-cts flow-grt flow-route flow-final flow-eco flow-views flow-congestion flow-layout-check flow-layout-check-test backend-inputs
 
 $(BACKEND_STAMPS)/%.sha: backend-inputs
 	@mkdir -p $(@D)
@@ -112,6 +112,28 @@ $(BACKEND_STAMPS)/final.done: $(BACKEND_STAMPS)/final.sha $(BACKEND_STAMPS)/rout
 	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
 	$(BACKEND_CHECK) > $(BACKEND_REPORTS)/check_layout.txt; status=$$?; cat $(BACKEND_REPORTS)/check_layout.txt; exit $$status
 	touch $@
+
+# Timing ECO round on the routed database, in a variant of its own
+ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
+ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
+BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl)
+
+flow-eco: $(BACKEND_STAMPS)/eco.done
+$(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.done
+	$(backend_config)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
+	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_input.sdc
+	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
+	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
+	@violations=$$(grep 'Number of violations' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco/eco.log | tail -n 1 | tr -dc '0-9'); \
+	echo "backend: $$violations router violations after the ECO"; test "$$violations" = 0
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco
+	touch $@
+
+backend-eco-report:
+	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
 
 # Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 VIEWS_DIR = build/views

@@ -4,11 +4,13 @@
 # routing starts from the placer's layer adjustments.
 source $::env(FASTROUTE_TCL)
 
-# The horizontal layers get more room than the placer assumed. With Metal3
-# at 0.5, and again at 0.35, the south pin channel of the east column kept
-# gcells over capacity, all of them horizontal, after 20 extra iterations.
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal5 0.1
+# The horizontal layers get more room than the placer assumed. Every signal
+# of an east column channel leaves through its west mouth, and the tiles
+# under the grid's vertical straps there kept one track over capacity with
+# Metal3 at 0.25 and Metal5 at 0.1, however many rounds the router ran. The
+# die as a whole uses under a third of Metal3.
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Setup repair at this stage resizes, swaps pins, clones and splits loads,
 # but adds no rebuffer chains. Removing chains after global routing crashed

@@ -1,0 +1,93 @@
+# Timing ECO round on the routed, filled database
+#
+# Run through ORFS's 'run' target in the eco variant, whose results folder
+# holds eco_input.odb, eco_input.sdc and eco_input.spef from the base
+# variant's final stage. Writes 6_1_fill.odb and 6_1_fill.sdc, from which
+# do-6_report and do-gds make the final database, parasitics and GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SOURCE)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# State before the round
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Repair
+# Setup keeps the flow's margin, and hold gets 30 ps, because the flow's own
+# extraction read hold within about 20 ps of sign-off's on earlier runs.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![dict exists $cells_before [$inst getName]]} {
+                set changed 1
+                break
+            }
+            set before [dict get $cells_before [$inst getName]]
+            if {[lindex $before 0] ne [[$inst getMaster] getName] || [lindex $before 1] ne [$inst getLocation]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets to route again"
+global_route -end_incremental
+
+# Detailed route, fill and supplies
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -14,60 +14,30 @@ database.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in runs/), on
-the commits given there. The slow corner is 1.08 V and 125 C. Nothing is
-signed off yet: the current RTL has been through the clock tree but not
-routed, and the `signoff` command has not been run as a whole.
+the commits given there. The slow corner is 1.08 V and 125 C. The RTL is
+frozen at commit df4b544, and the outline is fixed from its netlist. Nothing
+is signed off yet: the frozen RTL has been through the clock tree, and the
+`signoff` command has not been run as a whole.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | +0.34 ns after placement (ideal clocks); +0.131 ns after the tree and repair (placement parasitics); not routed | placed timing and clock tree records, 02871ab |
-| Core clock after the timing ECO | 8.0 ns (125 MHz) | no ECO yet; the same tree timed at 8.0 ns gives -0.202 ns | clock tree record, 02871ab |
-| APB clock | 20 ns, asynchronous | constraints only | |
-| Hold, slow and fast corners | slack >= 0, 50 ps uncertainty | +0.046 and +0.049 ns after the tree (placement parasitics) | clock tree record, 02871ab |
-| Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, 02871ab |
-| Sustained rate | recorded | 8.312 cycles per gate | bench `test=workload`, 02871ab |
-| First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, 02871ab |
-| Size | about 31,000 cells | 32,951 at `LANES` = 2 | flow synthesis, 02871ab |
-| Outline | 1.5:1 at 53% utilization | core 1.4999:1 at 52.9% | floorplan check, 02871ab |
-| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, blockages on Metal1-4 | floorplan check, 02871ab |
-| Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 02871ab |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | flow settings held by the check; not routed | floorplan check, 02871ab |
+| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | +0.15 ns after placement (ideal clocks); +0.329 ns after the tree and repair (placement parasitics); not routed | clock tree record, 565a51f |
+| Core clock after the timing ECO | 8.0 ns (125 MHz) | no ECO yet; the same tree timed at 8.0 ns gives -0.004 ns | clock tree record, 565a51f |
+| APB clock | 20 ns, asynchronous | +8.24 ns after the tree | clock tree record, 565a51f |
+| Hold, slow and fast corners | slack >= 0, 50 ps uncertainty | +0.054 and +0.009 ns after the tree (placement parasitics) | clock tree record, 565a51f |
+| Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, c77c040 |
+| Sustained rate | recorded | 6.094 cycles per gate (8.312 with the fixed layout of 64e64d6) | bench `test=workload`, c77c040 |
+| Source at one beat every three cycles | never held back | 0 stall cycles (2,031 with the fixed layout) | bench `test=paced_source`, c77c040 |
+| First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, c77c040 |
+| Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | floorplan check, 565a51f |
+| Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f |
+| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, blockages on Metal1-4 | floorplan check, 565a51f |
+| Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 565a51f |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | flow settings held by the check; not routed | floorplan check, 565a51f |
 | Static IR drop | 3% per rail | not run | |
-| DRC and LVS | clean | the kit's decks not run; 0 router violations on the routed database of an earlier placement | first route record |
-| Bench coverage | 90% of lines and branches | 100% and 100% | signoff coverage, 6eaba71 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, 6eaba71 |
-
-## Status
-
-Closed:
-- the interface specification, the design plan, the review table and the
-  corner-turn protocol models (`make model`);
-- the reference model, the bench vectors and the self-checking testbench, which
-  passes all nine runs on the RTL;
-- the full-size RTL at `LANES` = 2, with the lane count chosen from the first
-  synthesis (runs/lanes_sizing.rst);
-- constraints for the `func` and `shift` modes, and the flow through
-  placement on the planned floorplan, with positive placed setup slack at
-  8.333 ns;
-- the clock tree with the SRAM clock pins on their own branch, 0.6 ns ahead
-  of the registers at the slow corner, and repair after it at both corners;
-- the project's own checks: the floorplan and scan targets of the placed
-  design, the four-state reset simulation and the scan shift through all
-  eight chains, each seen to fail on a planted fault.
-
-Open:
-- routing of the current placement, whose global route did not converge,
-  the register clock spread of 0.75 ns behind the clock gates, and with them
-  every layout, timing and deck check of `signoff` (a routed, filled GDS of
-  an earlier placement exists, with -0.85 ns of setup and -0.07 ns of hold
-  after extraction);
-- gate-level simulation, equivalence, crossings and structure on the final
-  netlist;
-- RTL freeze and the fixed outline, then the 125 MHz ECO rounds;
-- two mutant survivors of the default draw and three of a second draw, for
-  which runs/mutants.rst gives the reason why no port-level test sees them.
-
-The block is one flat level, so its timing is flat timing.
+| DRC and LVS | clean | not run on the frozen RTL | |
+| Bench coverage | 90% of lines and branches | 100% and 100% | signoff coverage, df4b544 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | signoff mutants, c77c040 |
 
 ## Building and testing
 
