@@ -42,9 +42,11 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 # Every level from a clean checkout to the GDS, then the sign-off command and
-# the project's own checks on the final database. It takes hours.
+# the project's own checks on the final database. It takes hours. The run
+# records its figures in runs/signoff.csv, which is committed with the
+# run's record.
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/oamaru_tdi || true
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/oamaru_tdi || true
 	$(MAKE) check-xprop flow-layout-check flow-layout-check-test
 	$(MAKE) check-scan check-scan-test SCAN_ODB=$(BACKEND_RESULTS)/6_final.odb
 	$(PYTHON) -c "import json, sys; verdict = json.load(open('build/signoff/oamaru_tdi/report.json'))['verdict']; print('signoff verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"
