@@ -100,7 +100,7 @@ flow-route: $(BACKEND_STAMPS)/route.done
 $(BACKEND_STAMPS)/route.done: $(BACKEND_STAMPS)/route.sha $(BACKEND_STAMPS)/grt.done
 	$(backend_config)
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	@violations=$$(grep 'Number of violations' $(BACKEND_LOGS)/5_2_route.log | tail -n 1 | tr -dc '0-9'); \
+	@violations=$$(grep 'Number of violations' $(BACKEND_LOGS)/5_2_route.log | tail -n 1 | sed 's/.*= *//; s/[^0-9]//g'); \
 	echo "backend: $$violations router violations"; test "$$violations" = 0
 	touch $@
 
@@ -126,7 +126,7 @@ $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.do
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_input.sdc
 	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
 	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
-	@violations=$$(grep 'Number of violations' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco/eco.log | tail -n 1 | tr -dc '0-9'); \
+	@violations=$$(grep 'Number of violations' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco/eco.log | tail -n 1 | sed 's/.*= *//; s/[^0-9]//g'); \
 	echo "backend: $$violations router violations after the ECO"; test "$$violations" = 0
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco

@@ -3,10 +3,13 @@ include = "signoff/oamaru_tdi.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/oamaru_tdi/base/1_2_yosys.v"
-odb = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/base/6_final.odb"
-gds = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/base/6_final.gds"
+odb = "$backend/6_final.odb"
+gds = "$backend/6_final.gds"
 
 [[mode]]
 name = "func"
