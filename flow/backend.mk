@@ -48,8 +48,11 @@ endef
 # Stage inputs
 backend_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 BACKEND_SETTINGS = flow/config.mk flow/config_backend.mk $(sort $(wildcard constraints/*.sdc))
-BACKEND_HASH_cts := $(call backend_hash,$(BACKEND_SETTINGS) $(BACKEND_PLACED_DIR)/3_place.odb \
-	$(BACKEND_PLACED_DIR)/3_place.sdc flow/cts_sram_pins.tcl flow/cts_sram_branch.tcl flow/post_cts_repair.tcl flow/rebuffer_chains.tcl)
+# Hashes cover committed files only. A built input, such as the placed
+# database, is followed by its stage's stamp, because on a clean checkout it
+# does not exist yet when make reads this file.
+BACKEND_HASH_cts := $(call backend_hash,$(BACKEND_SETTINGS) \
+	flow/cts_sram_pins.tcl flow/cts_sram_branch.tcl flow/post_cts_repair.tcl flow/rebuffer_chains.tcl)
 BACKEND_HASH_grt := $(call backend_hash,$(BACKEND_SETTINGS) flow/global_route.tcl flow/fastroute.tcl)
 BACKEND_HASH_route := $(call backend_hash,$(BACKEND_SETTINGS))
 BACKEND_HASH_final := $(call backend_hash,$(BACKEND_SETTINGS) flow/check_layout.py)

@@ -33,12 +33,16 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Setup keeps the flow's margin, and hold gets 30 ps, because the flow's own
-# extraction read hold within about 20 ps of sign-off's on earlier runs.
+# Long nets that cross a macro column come out slower once routed than the
+# placer expected, so their drivers are buffered first. Setup aims 50 ps
+# past zero and hold 30 ps.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
+repair_design
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
+report_worst_slack -max
+report_worst_slack -min
 
 # Only new and resized cells move
 set held {}
@@ -80,7 +84,8 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets to route again"
+set added [llength [lmap inst [$block getInsts] { expr {[dict exists $cells_before [$inst getName]] ? [continue] : $inst} }]]
+puts "ECO: $added cells added, $rerouted nets to route again"
 global_route -end_incremental
 
 # Detailed route, fill and supplies
