@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 .PHONY: all test ci model model-broken cases model-check function signoff
 
-all: flow-final flow-views
+all: flow-eco flow-views
 
 # The test command: everything that CI runs
 test: ci
@@ -41,12 +41,12 @@ model-broken:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
-# Every level from a clean checkout to the GDS, then the sign-off command and
-# the project's own checks on the final database. It takes hours. The run
+# Every level from a clean checkout to the GDS and the ECO round, then the
+# sign-off command and the project's own checks on the final database. It takes hours. The run
 # records its figures in runs/signoff.csv, which is committed with the
 # run's record.
-signoff: flow-final
+signoff: flow-eco
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/oamaru_tdi || true
-	$(MAKE) check-xprop flow-layout-check flow-layout-check-test
-	$(MAKE) check-scan check-scan-test SCAN_ODB=$(BACKEND_RESULTS)/6_final.odb
+	$(MAKE) check-xprop flow-layout-check flow-layout-check-test LAYOUT_RESULTS=$(ECO_RESULTS)
+	$(MAKE) check-scan check-scan-test SCAN_ODB=$(ECO_RESULTS)/6_final.odb
 	$(PYTHON) -c "import json, sys; verdict = json.load(open('build/signoff/oamaru_tdi/report.json'))['verdict']; print('signoff verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"

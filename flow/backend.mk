@@ -138,26 +138,28 @@ $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.do
 backend-eco-report:
 	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
 
-# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+# Hand-off views of the final database after the ECO round: GDS, LEF,
+# Liberty at three corners, netlist, SPEF and SDC
 VIEWS_DIR = build/views
 flow-views: $(BACKEND_STAMPS)/views.done
-$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/final.done flow/views.tcl
+$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/eco.done flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
-		VIEWS_ODB=$(BACKEND_RESULTS)/6_final.odb VIEWS_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+		VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
 		VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 			openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
 			</dev/null > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS_DIR)/oamaru_tdi.gds
-	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/oamaru_tdi.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/oamaru_tdi.gds
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/oamaru_tdi.spef
 	cp constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 	touch $@
 
 # Keep-out, signal layers and TopMetal2 in the final GDS and DEF
+LAYOUT_RESULTS ?= $(BACKEND_RESULTS)
 BACKEND_CHECK = $(or $(PYTHON_EXE),python3) flow/check_layout.py \
-	$(BACKEND_RESULTS)/6_final.gds $(BACKEND_RESULTS)/6_final.def
+	$(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.def
 
 flow-layout-check:
 	$(BACKEND_CHECK) > $(BACKEND_REPORTS)/check_layout.txt; status=$$?; cat $(BACKEND_REPORTS)/check_layout.txt; exit $$status
