@@ -47,7 +47,8 @@ endef
 
 # Stage inputs
 backend_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-BACKEND_SETTINGS = flow/config.mk flow/config_backend.mk $(sort $(wildcard constraints/*.sdc))
+BACKEND_SETTINGS = flow/config.mk flow/config_backend.mk \
+	constraints/flow.sdc constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc
 # Hashes cover committed files only. A built input, such as the placed
 # database, is followed by its stage's stamp, because on a clean checkout it
 # does not exist yet when make reads this file.

@@ -88,8 +88,14 @@ set added [llength [lmap inst [$block getInsts] { expr {[dict exists $cells_befo
 puts "ECO: $added cells added, $rerouted nets to route again"
 global_route -end_incremental
 
-# Detailed route, fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route, antenna diodes, fill and supplies
+# The new buffers' nets need the same antenna repair as the flow's route.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+    detailed_route {*}$route_args
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -27,7 +27,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Synthesis sees only its own settings of config.mk, later stages all of it.
 flow_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 FLOW_SYNTH_SETTINGS = $(shell grep -E '^export (PLATFORM|DESIGN|VERILOG|SRAM|ADDITIONAL|CORNERS|LIB_FILES|ABC|SYNTH|REMOVE_ABC|DONT_USE)' flow/config.mk | sha256sum | cut -c1-16)
-FLOW_SDC_INPUTS = $(sort $(wildcard constraints/*.sdc))
+# The flow reads only its own SDC and the two files that it sources.
+FLOW_SDC_INPUTS = constraints/flow.sdc constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/netlist.tcl flow/keepout.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/detail_place.tcl

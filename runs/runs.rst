@@ -151,3 +151,21 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - not run
      - 1.913
      - corner_turn_layout.rst
+   * - Frozen RTL, clock tree and global route (``build/flow_backend_d``)
+     - global route
+     - +0.329 after the tree; -0.43 at global route
+     - -4.52 at global route
+     - +0.054 (fast +0.009)
+     - 0 with Metal3 0.15 and Metal5 0.05
+     - not run
+     - 2.066
+     - frozen_backend.rst
+   * - First sign-off run, ``make signoff`` on a clean checkout of 04d0b73
+     - GDS after one ECO round
+     - -0.024 (flow); -0.689 (signoff)
+     - -0.047 (flow)
+     - +0.035 (fast +0.029) (flow); +0.015 (signoff)
+     - 0
+     - 0 router violations; LVS clean; DRC not finished
+     - 2.075
+     - signoff_first.rst

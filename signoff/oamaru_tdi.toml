@@ -19,6 +19,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The APB port's own shift clock, at the locked shift clock's period and
+# uncertainty
+[[timing.clock]]
+name = "shift_pclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -79,6 +87,21 @@ reason = "toggles of the configuration and status handshakes"
 scheme = "qualified"
 from = ["u_regs.config_hold", "u_regs.status_hold"]
 reason = "held words, stable from one handshake step to the next and loaded when the synchronized toggle steps"
+
+# Register map
+# The upper half of the read word is the ID register's constant code in
+# register 0 and zero in every other register, so these bits never change.
+# The address is a word address, and no register stores more than the low
+# eight bits of a write.
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[16]", "apb_rdata[17]", "apb_rdata[19]", "apb_rdata[20]", "apb_rdata[21]", "apb_rdata[23]", "apb_rdata[24]", "apb_rdata[25]", "apb_rdata[27]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "bits of the read word that are 0 in every register of the map, including the ID code 0x5444 in the upper half"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "byte address bits of a word-addressed map, and write data bits above the eight that the widest register (NOISE_FLOOR) stores"
 
 [power]
 workload = "test=workload"

@@ -16,28 +16,69 @@ database.
 Figures come from the runs named in the last column (records in runs/), on
 the commits given there. The slow corner is 1.08 V and 125 C. The RTL is
 frozen at commit df4b544, and the outline is fixed from its netlist. Nothing
-is signed off yet: the frozen RTL has been through the clock tree, and the
-`signoff` command has not been run as a whole.
+is signed off: the first whole `signoff run` (runs/signoff_first.rst) failed
+on the items that signoff/pending lists.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | +0.15 ns after placement (ideal clocks); +0.329 ns after the tree and repair (placement parasitics); not routed | clock tree record, 565a51f |
-| Core clock after the timing ECO | 8.0 ns (125 MHz) | no ECO yet; the same tree timed at 8.0 ns gives -0.004 ns | clock tree record, 565a51f |
-| APB clock | 20 ns, asynchronous | +8.24 ns after the tree | clock tree record, 565a51f |
-| Hold, slow and fast corners | slack >= 0, 50 ps uncertainty | +0.054 and +0.009 ns after the tree (placement parasitics) | clock tree record, 565a51f |
+| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -0.689 ns (31 endpoints, SRAM address pins) | first sign-off run, 04d0b73 |
+| Core clock after the timing ECO | 8.0 ns (125 MHz) | no 125 MHz round yet; the flow reads -0.357 ns at 8.0 ns after the first ECO round | first sign-off run, 04d0b73 |
+| APB clock | 20 ns, asynchronous | met in both modes | first sign-off run, 04d0b73 |
+| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.015 ns (shift mode with its own APB clock) | sign-off `--only slack,clocks` on the same database, shift constraints of this commit |
 | Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, c77c040 |
 | Sustained rate | recorded | 6.094 cycles per gate (8.312 with the fixed layout of 64e64d6) | bench `test=workload`, c77c040 |
 | Source at one beat every three cycles | never held back | 0 stall cycles (2,031 with the fixed layout) | bench `test=paced_source`, c77c040 |
 | First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, c77c040 |
 | Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | floorplan check, 565a51f |
 | Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f |
-| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, blockages on Metal1-4 | floorplan check, 565a51f |
+| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check of the routed GDS before the ECO round, 04d0b73 |
 | Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 565a51f |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | flow settings held by the check; not routed | floorplan check, 565a51f |
-| Static IR drop | 3% per rail | not run | |
-| DRC and LVS | clean | not run on the frozen RTL | |
-| Bench coverage | 90% of lines and branches | 100% and 100% | signoff coverage, df4b544 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | signoff mutants, c77c040 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check of the routed GDS before the ECO round, 04d0b73 |
+| Power | recorded | 64.8 mW at the typical corner, workload run | first sign-off run, 04d0b73 |
+| Static IR drop | 3% per rail | 0.09% VDD, 0.21% VSS, fed over the block's TopMetal1 pins | first sign-off run, 04d0b73 |
+| DRC and LVS | clean | LVS clean; 0 router violations; the kit's DRC deck had not finished | first sign-off run, 04d0b73 |
+| Bench coverage | 90% of lines and branches | 100% and 100% | first sign-off run, 04d0b73 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | first sign-off run, 04d0b73 |
+
+## Status
+
+The block is one flat level, so its timing is flat timing. The first whole
+`signoff run` of the routed design was made by `make signoff` on a clean
+checkout of commit 04d0b73 (runs/signoff_first.rst). It failed, and every
+miss that is still open stands in signoff/pending with its figure.
+
+Closed:
+- the interface specification, the design plan, the two review tables and the
+  corner-turn protocol models (`make model`, 54 million states);
+- the reference model, the vectors and the self-checking testbench, which
+  passes all twelve runs, with 100% line and branch coverage;
+- the full-size RTL at `LANES` = 2, frozen at commit df4b544 after the
+  corner-turn layouts that sustain 6.1 cycles a gate;
+- the outline fixed from the frozen netlist, the floorplan, placement, clock
+  trees (the SRAM branch 0.62 ns ahead of the registers after routing), global
+  routing without overflow, detailed routing, fill and the GDS;
+- a scripted timing ECO round on the routed database (`make flow-eco`) and
+  the hand-off views target (`make flow-views`, not yet run);
+- from `signoff`: equivalence, RTL match, gate-level simulation, crossings,
+  structure (after the register map's allowances), grid, macros, placement,
+  routing, power, IR drop, LVS, corners, parasitics, SDC, exceptions,
+  constraints, and shift-mode timing after the shift constraints' fix;
+- the project's own checks: floorplan, size and scan targets, the four-state
+  reset simulation, the scan shift through all eight chains and the layout
+  check, each seen to fail on a planted fault.
+
+Open (signoff/pending gives each figure):
+- setup at 8.333 ns (-0.689 ns on the SRAM address pins), slew and load on
+  long nets (SRAM addresses up to 2.861 ns against 0.595 ns, transfer register
+  outputs up to 444 fF against 300 fF) and the capture registers' clock slew
+  (790 ps at the typical corner against 150 ps). The placer spreads lane logic
+  into the east channels and the per-slot SRAM addresses run to both columns;
+  placement regions for the transfer and lane registers are the next step;
+- antenna ratios on five nets of the ECO round, which now repairs antennas
+  (not yet confirmed by a run);
+- the kit's DRC deck, which had not finished, and the run's record
+  (runs/signoff.csv);
+- the 125 MHz ECO rounds.
 
 ## Building and testing
 
@@ -46,7 +87,7 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the model self-test, `signoff run signoff/oamaru_tdi.toml --only
-lock,design,bench,mutants`, the four-state reset simulation, the flow through
+lock,design,bench,mutants,coverage`, the four-state reset simulation, the flow through
 detailed placement with its floorplan check, `signoff run --early` on the
 placed database, and the scan shift simulation on that database. Each of the
 project's own checks is also run once on a planted fault, which it must find.
@@ -55,8 +96,8 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree) |
-| `make signoff` | the flow, then `signoff run signoff/oamaru_tdi.toml` and the project's checks on the final database |
+| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), one timing ECO round on the routed database (`make flow-eco`, the `eco` variant) and the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
+| `make signoff` | the flow and the ECO round, then `signoff run signoff/oamaru_tdi.toml --record` and the project's checks on the final database |
 | `make model` | the Murphi models of the corner-turn protocol (rumur, a few minutes, outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
@@ -71,7 +112,7 @@ that is built and is never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking testbench, the reset and scan benches, known misses (`tb/pending`) |
+| `tb/` | the self-checking testbench, the reset and scan benches |
 | `model/` | the reference model, the vector generator and the protocol models |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by clock and interface, one file per mode and one for the flow |
