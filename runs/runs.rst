@@ -166,6 +166,6 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - -0.047 (flow)
      - +0.035 (fast +0.029) (flow); +0.015 (signoff)
      - 0
-     - 0 router violations; LVS clean; DRC not finished
+     - 0 router violations; DRC and LVS clean
      - 2.075
      - signoff_first.rst

@@ -57,8 +57,8 @@ Sign-off
 
 Checks that passed in this run: lock, design, bench (12 runs), coverage
 (100% of lines and branches), mutants (28 of 30, 20 of 20), gatesim, size,
-equiv, rtl, crossings, placement, macros, grid, routing, power, ir, lvs,
-corners, parasitics, sdc, constrained and exceptions. Power is 64.8 mW at the
+equiv, rtl, crossings, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, sdc, constrained, exceptions and goals. Power is 64.8 mW at the
 typical corner on the workload run, and the static drop is 0.09% on VDD and
 0.21% on VSS, with both nets fed over their 93 TopMetal1 pin shapes (the
 block's pins, not the chip's bumps).
@@ -81,11 +81,20 @@ The checks that failed, in the tool's own words (shortened)::
         fail slew/func/typ_1p20V_25C: 790 ps (at most 150), u_corner_turn.gen_capture[1].word[23]$_DFF_P_/CLK; 21 of 6463 pins over
         fail port_skew/shift/slow_1p08V_125C/shift_clk: 1.917 ns (at most 1.2), u_regs.apb_rdata[15]$_SDFFCE_PN0P_/CLK at 0.4947, mean 2.412
 
-The kit's DRC deck was still running when this record was written, 65
-minutes into the check. Its front-end, back-end and well parts and four of
-its five extra decks had reported no error; the largest extra deck had not
-finished. The verdict line and runs/signoff.csv, which the run writes at its
-end, are therefore not part of this record.
+The kit's DRC deck passed after 73 minutes (``PASS  drc  3 of 3 items
+passed, 4356 s``, with the SRAM macros as black boxes and density not
+checked), and LVS passed with the same black boxes. The verdict line::
+
+    SIGNOFF FAIL oamaru_tdi (not signed off): 24 passed; failed: structure,
+    antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+The run wrote its 17 figures to runs/signoff.csv. After it, ``make signoff``
+ran the project's own checks on the final database: the layout check passed
+(no cell and no Metal1 to Metal4 shape in the keep-out, nothing on TopMetal2,
+signals on Metal1 to Metal5) and failed on its three planted faults, and the
+scan shift passed through all eight chains (894 to 897 flip-flops on the core
+clock, 195 on pclk) and failed on its two planted faults.
 
 Diagnosis and what was done after the run
 -----------------------------------------
@@ -96,7 +105,9 @@ Diagnosis and what was done after the run
   the same period, with the same bounded crossing as functional mode, and the
   sign-off configuration lists it. ``signoff run --only slack,clocks`` on the
   same database then passed shift hold, output hold and port skew, and
-  reported the remaining rows of signoff/pending unchanged.
+  reported the remaining rows of signoff/pending unchanged. The slack,
+  exception and constraint figures of runs/signoff.csv were renewed from
+  that database with ``--only slack,exceptions,constrained --record``.
 * The constant outputs and unread inputs are those of the register map (the
   ID code in the upper half of the read word, a word-addressed map, and
   registers of at most eight bits). They are listed under ``[[allow]]``, and

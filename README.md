@@ -31,12 +31,12 @@ on the items that signoff/pending lists.
 | First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, c77c040 |
 | Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | floorplan check, 565a51f |
 | Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f |
-| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check of the routed GDS before the ECO round, 04d0b73 |
+| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check, first sign-off run, 04d0b73 |
 | Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 565a51f |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check of the routed GDS before the ECO round, 04d0b73 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check, first sign-off run, 04d0b73 |
 | Power | recorded | 64.8 mW at the typical corner, workload run | first sign-off run, 04d0b73 |
 | Static IR drop | 3% per rail | 0.09% VDD, 0.21% VSS, fed over the block's TopMetal1 pins | first sign-off run, 04d0b73 |
-| DRC and LVS | clean | LVS clean; 0 router violations; the kit's DRC deck had not finished | first sign-off run, 04d0b73 |
+| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | first sign-off run, 04d0b73 |
 | Bench coverage | 90% of lines and branches | 100% and 100% | first sign-off run, 04d0b73 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | first sign-off run, 04d0b73 |
 
@@ -44,8 +44,10 @@ on the items that signoff/pending lists.
 
 The block is one flat level, so its timing is flat timing. The first whole
 `signoff run` of the routed design was made by `make signoff` on a clean
-checkout of commit 04d0b73 (runs/signoff_first.rst). It failed, and every
-miss that is still open stands in signoff/pending with its figure.
+checkout of commit 04d0b73 (runs/signoff_first.rst). Its verdict was
+SIGNOFF FAIL, with 24 checks passed and structure, antenna, slack, clocks and
+electrical failed. Every miss that is still open stands in signoff/pending
+with its figure, and runs/signoff.csv holds the run's figures.
 
 Closed:
 - the interface specification, the design plan, the two review tables and the
@@ -61,7 +63,7 @@ Closed:
   the hand-off views target (`make flow-views`, not yet run);
 - from `signoff`: equivalence, RTL match, gate-level simulation, crossings,
   structure (after the register map's allowances), grid, macros, placement,
-  routing, power, IR drop, LVS, corners, parasitics, SDC, exceptions,
+  routing, power, IR drop, DRC, LVS, corners, parasitics, SDC, exceptions,
   constraints, and shift-mode timing after the shift constraints' fix;
 - the project's own checks: floorplan, size and scan targets, the four-state
   reset simulation, the scan shift through all eight chains and the layout
@@ -76,8 +78,6 @@ Open (signoff/pending gives each figure):
   placement regions for the transfer and lane registers are the next step;
 - antenna ratios on five nets of the ECO round, which now repairs antennas
   (not yet confirmed by a run);
-- the kit's DRC deck, which had not finished, and the run's record
-  (runs/signoff.csv);
 - the 125 MHz ECO rounds.
 
 ## Building and testing
