@@ -115,8 +115,9 @@ Diagnosis and what was done after the run
 * The ECO round routed its new buffers without antenna repair. The round now
   repairs antennas and routes again, as the flow's own routing step does. In
   a trial on a copy of the same database, ``repair_antennas`` found the five
-  violations and inserted 13 diodes; that trial had not finished routing
-  when this was written, so the fix is not yet confirmed by sign-off.
+  violations and inserted 13 diodes, detailed routing ended with no
+  violation, and the next antenna check found none. Sign-off's antenna check
+  has not been run on that trial, so the row stays in signoff/pending.
 * Setup, slew, load and the capture clock's slew all come from long nets.
   The placer spread lane logic into the east channels, the per-slot SRAM
   address nets run to both macro columns, and one capture clock gate drives
