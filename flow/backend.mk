@@ -37,12 +37,12 @@ define backend_report
 		STAGE_ODB=$(BACKEND_RESULTS)/$(1).odb STAGE_SDC=constraints/flow.sdc CORE_PERIOD=$$period $(2) \
 			openroad -exit -no_init -threads $(FLOW_THREADS) flow/report_stage.tcl \
 			</dev/null > $(BACKEND_REPORTS)/$(1)_timing_$$period.txt 2>&1 || exit 1; \
-		grep '^slack\|^groups\|^cells' $(BACKEND_REPORTS)/$(1)_timing_$$period.txt | sed "s/^/$(1) $$period ns: /"; \
+		grep '^slack\|^groups\|^cells\|^electrical' $(BACKEND_REPORTS)/$(1)_timing_$$period.txt | sed "s/^/$(1) $$period ns: /"; \
 	done
 	CLOCKS_ODB=$(BACKEND_RESULTS)/$(1).odb CLOCKS_SDC=constraints/flow.sdc $(subst STAGE_,CLOCKS_,$(2)) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/report_clocks.tcl \
 		</dev/null > $(BACKEND_REPORTS)/$(1)_clocks.txt 2>&1
-	grep -E '^(core_clk|apb_clk) +(slow|fast)' $(BACKEND_REPORTS)/$(1)_clocks.txt
+	grep -E '^(core_clk|apb_clk) +(slow|fast)|^worst register' $(BACKEND_REPORTS)/$(1)_clocks.txt
 endef
 
 # Stage inputs

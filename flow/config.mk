@@ -60,13 +60,24 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
-# Chains are stitched on the first placement, pins placed against the macros.
+# The transfer registers are anchored at the band's edge through global
+# placement, so that the lanes' select logic stays in the band. Chains are
+# stitched on the first placement, pins placed against the macros. Nets into
+# the SRAMs get a buffer per pin channel before resizing.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/anchors.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/anchors_release.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/sram_fanout.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+# Resizing keeps 20% from the slew and load limits: around the macros the
+# routed wires run longer than placement's estimate, and the first sign-off
+# run found 144 slew and 131 load misses on the routed database.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

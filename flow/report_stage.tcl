@@ -54,6 +54,13 @@ foreach corner $corners {
     puts $line
 }
 
+# Electrical
+# Liberty's slew and load limits, counted over both corners, with the worst
+# pins. Sign-off reads these limits too. (The fanout count crashed here.)
+puts [format "electrical slew %d capacitance %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators
+
 # Size
 # Fill, decap and antenna diodes are left out of the cell count and area.
 set block [ord::get_db_block]
