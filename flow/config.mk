@@ -60,13 +60,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
-# The transfer registers are anchored at the band's edge through global
-# placement, so that the lanes' select logic stays in the band. Chains are
-# stitched on the first placement, pins placed against the macros. Nets into
-# the SRAMs get a buffer per pin channel before resizing.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/anchors.tcl
+# Chains are stitched on the first placement, pins placed against the
+# macros. Nets into the SRAMs get a buffer per pin channel before resizing.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/anchors_release.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/sram_fanout.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.60

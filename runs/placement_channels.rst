@@ -1,0 +1,74 @@
+Placement after the first sign-off run: channel buffers and anchors
+=====================================================================
+
+The first sign-off run (runs/signoff_first.rst) failed setup at the SRAM
+address pins, with up to 2.861 ns of slew there, and loads up to 444 fF on
+transfer register outputs. These runs looked for the cause in placement and
+tried two changes. Placement figures below are from the flow's placed
+database read with ideal clocks and placement parasitics; clock-tree
+figures from ``flow/report_stage.tcl`` at the slow corner. All runs used the
+frozen RTL (df4b544) and the fixed outline.
+
+What placement showed
+---------------------
+
+On the placed database of the first run's flow (placed again here at 8
+threads; its clock tree, built again at 6, gave the first run's figures), every SRAM address path met with 5 ns to spare and no
+slew or load limit was broken. The estimate is what went wrong: the low
+address bits, the enables and the write data each run to macros that face
+different pin channels (the gate address goes to all eight), and placement
+drew these nets straight across the macro columns, which block Metal1 to
+Metal4. One buffer in the east column's south channel drove the address
+pins of three macros, one of them in the north channel; routed, that wire
+went round through the band.
+
+Channel buffers (kept)
+----------------------
+
+``flow/sram_fanout.tcl`` (``PRE_RESIZE_TCL``) splits the SRAM input pins of
+each net that reaches more than one pin channel, so that the two macros
+facing one channel get a buffer of their own at the middle of their pins.
+On the flow's netlist that is 131 nets and 262 buffers. Resizing also keeps
+20% from the slew and load limits now (``SLEW_MARGIN``, ``CAP_MARGIN``).
+
+Transfer register anchors (tried, dropped)
+-------------------------------------------
+
+The 512 transfer registers were held ``FIRM`` through global placement in
+four blocks at the band's edge beside the channel mouths, and released
+before resizing (placement regions were tried first, but global placement
+here reports only its top-level region and ignores groups that are not
+power domains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Placed nets over 500 um
+     - Setup after the tree, 8.333 / 8.0 ns
+     - Global route
+   * - Free (first run's flow)
+     - 758
+     - +0.329 / -0.004
+     - no overflow after 12 extra iterations (first run)
+   * - Anchors, five to a row, 10 um from the column
+     - 622
+     - +0.335 / +0.002
+     - overflow at the east mouths after 30 and 17 more extra iterations; stopped
+   * - Anchors, four to a row, 40 um from the column
+     - not measured
+     - -0.017 / -0.183
+     - overflow at the east south mouth after 16 extra iterations; stopped
+   * - Free, with channel buffers and margins (6 threads, trial)
+     - not measured
+     - not measured
+     - no overflow after 12 extra iterations; -0.32 ns at 8.333 ns on the
+       global routes, worst path inside the averaging adders
+
+The anchors shortened the longest nets but lengthened the total (placed
+wire 1,917 to 2,163 mm) and crowded the mouths that every capture word has
+to pass: cell density at the east column's north mouth rose from 0.60 to
+0.75 and at the west column's south mouth from 0.56 to 0.69, and global
+routing kept its overflow there. The anchors were removed; the channel
+buffers and margins stay, and the flow was run again from placement at 8
+threads (runs/signoff_second.rst).
