@@ -32,24 +32,29 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair
-# Long nets that cross a macro column come out slower once routed than the
-# placer expected, so their drivers are buffered first. Setup aims 50 ps
-# past zero and hold 30 ps.
+# Capture registers that placement left in the wrong channel go back
 remove_fillers
 global_route -start_incremental
-repair_design
+source $::env(FLOW_SCRIPTS)/eco_capture.tcl
+
+# Repair
+# Long nets that cross a macro column come out slower once routed than the
+# placer expected, so their drivers are buffered first, 20% inside the slew
+# and load limits as in the flow, since sign-off extracts its own
+# parasitics. Setup aims 50 ps past zero and hold 30 ps.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 report_worst_slack -max
 report_worst_slack -min
 
-# Only new and resized cells move
+# Only new, resized and moved cells move
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} continue
     if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
