@@ -117,33 +117,59 @@ $(BACKEND_STAMPS)/final.done: $(BACKEND_STAMPS)/final.sha $(BACKEND_STAMPS)/rout
 	$(BACKEND_CHECK) > $(BACKEND_REPORTS)/check_layout.txt; status=$$?; cat $(BACKEND_REPORTS)/check_layout.txt; exit $$status
 	touch $@
 
-# Timing ECO round on the routed database, in a variant of its own
-ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
-ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
+# Timing ECO rounds on the routed database, each in a variant of its own
+# The first round starts from the filled database and the flow's extraction
+# of it. Its repair sees the routes only through that extraction, so nets
+# that it buffers or moves are judged on estimates; the second round runs
+# the same script on the first round's database and its new extraction.
+# On the database of dc59112 the first round ended at -0.911 ns and a second
+# one, tried in a scratch folder, at -0.270 ns (runs/signoff_second.rst).
+ECO1_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
+ECO1_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
+ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco2
+ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco2
 BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl flow/eco_capture.tcl)
+BACKEND_HASH_eco2 := $(BACKEND_HASH_eco)
 
-flow-eco: $(BACKEND_STAMPS)/eco.done
+# $(1) the round's variant
+define eco_route_check
+	@violations=$$(grep 'Number of violations' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)/eco.log | tail -n 1 | sed 's/.*= *//; s/[^0-9]//g'); \
+	echo "backend: $$violations router violations after the ECO round $(1)"; test "$$violations" = 0
+endef
+
+flow-eco: $(BACKEND_STAMPS)/eco2.done
 $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.done
 	$(backend_config)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
-	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
-	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_input.sdc
-	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
+	cp $(BACKEND_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco_input.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco_input.sdc
+	cp $(BACKEND_RESULTS)/6_final.spef $(ECO1_RESULTS)/eco_input.spef
 	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
-	@violations=$$(grep 'Number of violations' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco/eco.log | tail -n 1 | sed 's/.*= *//; s/[^0-9]//g'); \
-	echo "backend: $$violations router violations after the ECO"; test "$$violations" = 0
+	$(call eco_route_check,eco)
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco
+	touch $@
+
+$(BACKEND_STAMPS)/eco2.done: $(BACKEND_STAMPS)/eco2.sha $(BACKEND_STAMPS)/eco.done
+	$(backend_config)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco2
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
+	$(BACKEND_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
+	$(call eco_route_check,eco2)
+	$(BACKEND_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco2
 	touch $@
 
 backend-eco-report:
 	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
 
-# Hand-off views of the final database after the ECO round: GDS, LEF,
+# Hand-off views of the final database after the ECO rounds: GDS, LEF,
 # Liberty at three corners, netlist, SPEF and SDC
 VIEWS_DIR = build/views
 flow-views: $(BACKEND_STAMPS)/views.done
-$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/eco.done flow/views.tcl
+$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/eco2.done flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 		VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \

@@ -72,3 +72,24 @@ to pass: cell density at the east column's north mouth rose from 0.60 to
 routing kept its overflow there. The anchors were removed; the channel
 buffers and margins stay, and the flow was run again from placement at 8
 threads (runs/signoff_second.rst).
+
+Channels blocked during global placement (tried after the second sign-off run, dropped)
+---------------------------------------------------------------------------------------
+
+The second sign-off run (runs/signoff_second.rst) still failed on nets from
+the east north channel to lane logic in the east south channel. In a
+scratch build from the same floorplan (6 threads), each capture
+register was held ``FIRM`` beside its A_DOUT pin in the two rows along its
+macro's pin edge, and the rest of each channel was a placement blockage
+during global placement, removed afterwards.
+
+Placement did what was asked: no capture register outside its channel and
+the channels empty of other logic (cell density 0.13 in the east column's
+south channel, against 0.54), with the transfer registers and the lanes in
+the band. Placed wire rose from 1,926 to 2,754 mm and nets over 500 um from
+704 to 1,248. Global routing then overflowed along the band's east edge and
+over the east column (9,464 congestion entries in the report of extra
+iteration 25, three quarters of them vertical, most at x 1,600 to 1,800 um
+over the whole column height): with everything but the capture registers in the band, the band's
+vertical tracks (Metal2 and Metal4 only) ran out. The run was stopped there;
+its clock-tree figures were not read.

@@ -169,3 +169,30 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - 0 router violations; DRC and LVS clean
      - 2.075
      - signoff_first.rst
+   * - Transfer register anchors at the band's edge, 2f19b09 and a second geometry
+     - global route (stopped)
+     - +0.335 and -0.017 after the tree
+     - not read
+     - +0.049 after the tree
+     - kept at the east mouths after 30 and more extra iterations
+     - not run
+     - not read
+     - placement_channels.rst
+   * - Second sign-off run, ``make signoff`` on da1b6ee
+     - GDS after one ECO round
+     - -0.911 (flow); -1.680 (signoff)
+     - -5.081 (flow)
+     - +0.016 (fast +0.028) (flow); -0.007 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 2.079
+     - signoff_second.rst
+   * - Channels blocked during global placement (scratch build, 6 threads)
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 9,464 congestion entries at extra iteration 25
+     - not run
+     - not read
+     - placement_channels.rst

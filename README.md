@@ -16,38 +16,45 @@ database.
 Figures come from the runs named in the last column (records in runs/), on
 the commits given there. The slow corner is 1.08 V and 125 C. The RTL is
 frozen at commit df4b544, and the outline is fixed from its netlist. Nothing
-is signed off: the first whole `signoff run` (runs/signoff_first.rst) failed
-on the items that signoff/pending lists.
+is signed off: the second whole `signoff run` (runs/signoff_second.rst, on
+commit da1b6ee) failed on the items that signoff/pending lists.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -0.689 ns (31 endpoints, SRAM address pins) | first sign-off run, 04d0b73 |
-| Core clock after the timing ECO | 8.0 ns (125 MHz) | no 125 MHz round yet; the flow reads -0.357 ns at 8.0 ns after the first ECO round | first sign-off run, 04d0b73 |
-| APB clock | 20 ns, asynchronous | met in both modes | first sign-off run, 04d0b73 |
-| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.015 ns (shift mode with its own APB clock) | sign-off `--only slack,clocks` on the same database, shift constraints of this commit |
+| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -1.680 ns (26 endpoints, transfer registers to lane word select routed round a macro column) | second sign-off run, da1b6ee |
+| Core clock after the timing ECO | 8.0 ns (125 MHz) | no 125 MHz round yet; the flow reads -1.244 ns at 8.0 ns after the ECO round | second sign-off run, da1b6ee |
+| APB clock | 20 ns, asynchronous | met in both modes | second sign-off run, da1b6ee |
+| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | -0.007 ns on one SRAM write-data pin, slow corner, both modes | second sign-off run, da1b6ee |
 | Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, c77c040 |
 | Sustained rate | recorded | 6.094 cycles per gate (8.312 with the fixed layout of 64e64d6) | bench `test=workload`, c77c040 |
 | Source at one beat every three cycles | never held back | 0 stall cycles (2,031 with the fixed layout) | bench `test=paced_source`, c77c040 |
 | First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, c77c040 |
 | Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | floorplan check, 565a51f |
 | Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f |
-| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check, first sign-off run, 04d0b73 |
+| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check, second sign-off run, da1b6ee |
 | Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 565a51f |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check, first sign-off run, 04d0b73 |
-| Power | recorded | 64.8 mW at the typical corner, workload run | first sign-off run, 04d0b73 |
-| Static IR drop | 3% per rail | 0.09% VDD, 0.21% VSS, fed over the block's TopMetal1 pins | first sign-off run, 04d0b73 |
-| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | first sign-off run, 04d0b73 |
-| Bench coverage | 90% of lines and branches | 100% and 100% | first sign-off run, 04d0b73 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | first sign-off run, 04d0b73 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check, second sign-off run, da1b6ee |
+| Antenna | no violation | none (the ECO round's repair, 62 diodes in three rounds) | second sign-off run, da1b6ee |
+| Power | recorded | 64.9 mW at the typical corner, workload run | second sign-off run, da1b6ee |
+| Static IR drop | 3% per rail | 0.091% VDD, 0.115% VSS, fed over the block's TopMetal1 pins | second sign-off run, da1b6ee |
+| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | second sign-off run, da1b6ee |
+| Bench coverage | 90% of lines and branches | 100% and 100% | second sign-off run, da1b6ee |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | second sign-off run, da1b6ee |
 
 ## Status
 
 The block is one flat level, so its timing is flat timing. The first whole
 `signoff run` of the routed design was made by `make signoff` on a clean
-checkout of commit 04d0b73 (runs/signoff_first.rst). Its verdict was
-SIGNOFF FAIL, with 24 checks passed and structure, antenna, slack, clocks and
-electrical failed. Every miss that is still open stands in signoff/pending
-with its figure, and runs/signoff.csv holds the run's figures.
+checkout of commit 04d0b73 (runs/signoff_first.rst). The second was made by
+`make signoff` on commit da1b6ee, after the flow had been run again from
+placement with a buffer per pin channel on the SRAM inputs and an ECO round
+that returns misplaced capture registers to their channel
+(runs/placement_channels.rst, runs/signoff_second.rst). Its verdict was
+SIGNOFF FAIL, with 25 checks passed, slack failed (one 7 ps hold miss that
+was not listed, and a stale antenna row that the run found passing; both
+lists are now updated), and clocks and electrical open with every miss
+listed. Every miss that is still open stands in signoff/pending with its
+figure, and runs/signoff.csv holds the run's figures.
 
 Closed:
 - the interface specification, the design plan, the two review tables and the
@@ -57,27 +64,38 @@ Closed:
 - the full-size RTL at `LANES` = 2, frozen at commit df4b544 after the
   corner-turn layouts that sustain 6.1 cycles a gate;
 - the outline fixed from the frozen netlist, the floorplan, placement, clock
-  trees (the SRAM branch 0.62 ns ahead of the registers after routing), global
+  trees (the SRAM branch 0.61 ns ahead of the registers after the ECO round), global
   routing without overflow, detailed routing, fill and the GDS;
-- a scripted timing ECO round on the routed database (`make flow-eco`) and
-  the hand-off views target (`make flow-views`, not yet run);
+- two scripted timing ECO rounds on the routed database (`make flow-eco`),
+  the second on the first one's extraction, with antenna repair (no
+  violation left in the second sign-off run), and the hand-off views
+  (`make flow-views`, built from the second round's database: GDS, LEF,
+  Liberty at the slow, typical and fast corners, each written in a session
+  of its own, netlist, SPEF and SDC);
 - from `signoff`: equivalence, RTL match, gate-level simulation, crossings,
   structure (after the register map's allowances), grid, macros, placement,
-  routing, power, IR drop, DRC, LVS, corners, parasitics, SDC, exceptions,
-  constraints, and shift-mode timing after the shift constraints' fix;
+  routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, SDC,
+  exceptions, constraints, goals, and shift-mode setup;
 - the project's own checks: floorplan, size and scan targets, the four-state
   reset simulation, the scan shift through all eight chains and the layout
   check, each seen to fail on a planted fault.
 
 Open (signoff/pending gives each figure):
-- setup at 8.333 ns (-0.689 ns on the SRAM address pins), slew and load on
-  long nets (SRAM addresses up to 2.861 ns against 0.595 ns, transfer register
-  outputs up to 444 fF against 300 fF) and the capture registers' clock slew
-  (790 ps at the typical corner against 150 ps). The placer spreads lane logic
-  into the east channels and the per-slot SRAM addresses run to both columns;
-  placement regions for the transfer and lane registers are the next step;
-- antenna ratios on five nets of the ECO round, which now repairs antennas
-  (not yet confirmed by a run);
+- setup at 8.333 ns: -1.680 ns on 26 endpoints, from transfer registers in
+  the east column's north channel to lane word-select logic that global
+  placement put into the same column's south channel, so the routed nets go
+  round the column;
+- slew and load on such nets: 25 slew and 78 load misses at the slow corner
+  (worst 3.763 ns against 2.507 ns, and 557.5 fF against 300 fF), and the
+  east SRAM address pins at 0.943 ns against 0.595 ns, behind a buffer that
+  placement's repair put in the other channel;
+- clock-pin slew of 16 ingest head registers, 405 ps at the typical corner
+  against 150 ps;
+- a 7 ps hold miss on one SRAM write-data pin at the slow corner;
+- placement that keeps logic out of the pin channels: transfer register
+  anchors at the band's edge, and channels blocked during global placement,
+  both overflowed global routing (runs/placement_channels.rst,
+  runs/signoff_second.rst);
 - the 125 MHz ECO rounds.
 
 ## Building and testing
@@ -96,8 +114,8 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), one timing ECO round on the routed database (`make flow-eco`, the `eco` variant) and the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
-| `make signoff` | the flow and the ECO round, then `signoff run signoff/oamaru_tdi.toml --record` and the project's checks on the final database |
+| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), two timing ECO rounds on the routed database (`make flow-eco`, the `eco` and `eco2` variants, the second on the first one's extraction) and the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
+| `make signoff` | the flow and the ECO rounds, then `signoff run signoff/oamaru_tdi.toml --record` and the project's checks on the final database |
 | `make model` | the Murphi models of the corner-turn protocol (rumur, a few minutes, outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
