@@ -93,3 +93,18 @@ iteration 25, three quarters of them vertical, most at x 1,600 to 1,800 um
 over the whole column height): with everything but the capture registers in the band, the band's
 vertical tracks (Metal2 and Metal4 only) ran out. The run was stopped there;
 its clock-tree figures were not read.
+
+Capture registers at their pins, transfer registers inside their channel (tried, dropped)
+-----------------------------------------------------------------------------------------
+
+In a further scratch build (7 threads), the capture registers were held
+beside their pins as above, without the channel blockages, and each
+channel's 128 transfer registers were held in a block inside the channel,
+40 um from its mouth, six to a row on the rows between the capture
+registers; the channel buffer was also put on SRAM input nets that reach one
+channel from a driver outside it (150 nets, 283 buffers). Placement kept
+every capture register in its channel, with placed wire at 2,168 mm, but
+the select logic followed the transfer registers into the channels (cell
+density 0.72 in the east column's south channel), and global routing still
+overflowed there after 30 extra iterations (2,304 congestion entries, most
+at x 1,800 to 2,300 um, y 300 to 700 um). The run was stopped.

@@ -196,3 +196,21 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - not run
      - not read
      - placement_channels.rst
+   * - Third sign-off run, ``make signoff`` on 0394f1a (second ECO round)
+     - GDS after two ECO rounds
+     - -0.270 (flow); -0.463 (signoff)
+     - -0.539 (flow)
+     - +0.035 (fast +0.030) (flow); +0.017 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 2.079
+     - signoff_third.rst
+   * - Capture registers at their pins, transfer registers in their channel (scratch build, 7 threads)
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 2,304 congestion entries at extra iteration 30
+     - not run
+     - not read
+     - placement_channels.rst
