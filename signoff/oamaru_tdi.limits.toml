@@ -72,3 +72,9 @@ figure = "bench_sustained_cycles_per_gate"
 [[goal]]
 figure = "bench_first_estimate_latency"
 max = 40
+
+# Outline fixed at RTL freeze: die 2,369.76 x 1,580.04 um (1.5:1 core at 53% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3744315
+max = 3744316
