@@ -31,13 +31,19 @@ define backend_config
 endef
 
 # Slack at both corners and at both periods, and the clock report
+# The flow's SDC leaves scan_en and test_mode free, so its worst paths can be
+# shift paths timed on the core clock; sign-off's functional mode holds them
+# at 0. Both are reported: the flow's SDC as repair sees it, and the
+# functional mode's SDC as sign-off reads it.
 # $(1) stage, $(2) parasitics setting
 define backend_report
 	for period in 8.333 8.0; do \
-		STAGE_ODB=$(BACKEND_RESULTS)/$(1).odb STAGE_SDC=constraints/flow.sdc CORE_PERIOD=$$period $(2) \
-			openroad -exit -no_init -threads $(FLOW_THREADS) flow/report_stage.tcl \
-			</dev/null > $(BACKEND_REPORTS)/$(1)_timing_$$period.txt 2>&1 || exit 1; \
-		grep '^slack\|^groups\|^cells\|^electrical' $(BACKEND_REPORTS)/$(1)_timing_$$period.txt | sed "s/^/$(1) $$period ns: /"; \
+		for mode in flow func; do \
+			STAGE_ODB=$(BACKEND_RESULTS)/$(1).odb STAGE_SDC=constraints/$$mode.sdc CORE_PERIOD=$$period $(2) \
+				openroad -exit -no_init -threads $(FLOW_THREADS) flow/report_stage.tcl \
+				</dev/null > $(BACKEND_REPORTS)/$(1)_$${mode}_$$period.txt 2>&1 || exit 1; \
+			grep '^slack\|^groups\|^cells\|^electrical' $(BACKEND_REPORTS)/$(1)_$${mode}_$$period.txt | sed "s/^/$(1) $$mode $$period ns: /"; \
+		done; \
 	done
 	CLOCKS_ODB=$(BACKEND_RESULTS)/$(1).odb CLOCKS_SDC=constraints/flow.sdc $(subst STAGE_,CLOCKS_,$(2)) \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/report_clocks.tcl \
@@ -47,13 +53,14 @@ endef
 
 # Stage inputs
 backend_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-BACKEND_SETTINGS = flow/config.mk flow/config_backend.mk \
+BACKEND_SETTINGS = flow/config.mk flow/config_backend.mk flow/layer_rc.tcl \
 	constraints/flow.sdc constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc
 # Hashes cover committed files only. A built input, such as the placed
 # database, is followed by its stage's stamp, because on a clean checkout it
 # does not exist yet when make reads this file.
 BACKEND_HASH_cts := $(call backend_hash,$(BACKEND_SETTINGS) \
-	flow/cts_sram_pins.tcl flow/cts_sram_branch.tcl flow/post_cts_repair.tcl flow/rebuffer_chains.tcl)
+	flow/cts_sram_pins.tcl flow/cts_sram_branch.tcl flow/clock_channels.tcl flow/post_cts_repair.tcl \
+	flow/rebuffer_chains.tcl)
 BACKEND_HASH_grt := $(call backend_hash,$(BACKEND_SETTINGS) flow/global_route.tcl flow/fastroute.tcl)
 BACKEND_HASH_route := $(call backend_hash,$(BACKEND_SETTINGS))
 BACKEND_HASH_final := $(call backend_hash,$(BACKEND_SETTINGS) flow/check_layout.py)
@@ -61,7 +68,7 @@ BACKEND_HASH_final := $(call backend_hash,$(BACKEND_SETTINGS) flow/check_layout.
 # With flow.mk included too, the placed database is made first.
 BACKEND_PLACED_STAMP = $(if $(FLOW_STAMPS),$(FLOW_STAMPS)/place.done)
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-eco flow-views flow-congestion flow-layout-check flow-layout-check-test backend-inputs
+.PHONY: flow-cts flow-grt flow-route flow-final flow-eco flow-eco125 flow-views flow-congestion flow-layout-check flow-layout-check-test backend-inputs
 
 $(BACKEND_STAMPS)/%.sha: backend-inputs
 	@mkdir -p $(@D)
@@ -164,6 +171,41 @@ $(BACKEND_STAMPS)/eco2.done: $(BACKEND_STAMPS)/eco2.sha $(BACKEND_STAMPS)/eco.do
 
 backend-eco-report:
 	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
+
+# 125 MHz timing ECO rounds
+# The late change: the core clock goes to 8.0 ns by rounds of flow/eco125.tcl
+# on the routed database, each in a variant of its own (eco125_1, ...). The
+# first starts from the signed-off 120 MHz database (eco2), each later one
+# from the previous round's final database and extraction. The rounds touch
+# no clock tree cell and change no logic; signoff/oamaru_tdi_eco125.toml
+# signs the last one off against the start.
+ECO125_ROUNDS = eco125_1 eco125_2
+ECO125_LAST = $(lastword $(ECO125_ROUNDS))
+ECO125_SETUP_MARGIN = 0.05
+BACKEND_HASH_eco125_1 := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco125.tcl)-$(BACKEND_HASH_eco)
+BACKEND_HASH_eco125_2 := $(BACKEND_HASH_eco125_1)
+
+# $(1) the round's variant, $(2) the variant it starts from
+define eco125_round
+$(BACKEND_STAMPS)/$(1).done: $(BACKEND_STAMPS)/$(1).sha $(BACKEND_STAMPS)/$(2).done
+	$$(backend_config)
+	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1) $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1) \
+		$(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_final.odb $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.odb
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_1_fill.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.sdc
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_final.spef $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.spef
+	CORE_PERIOD=8.0 ECO_SETUP_MARGIN=$(ECO125_SETUP_MARGIN) $$(BACKEND_ORFS) FLOW_VARIANT=$(1) \
+		RUN_SCRIPT=$(abspath flow/eco125.tcl) RUN_LOG_NAME_STEM=eco run
+	$$(call eco_route_check,$(1))
+	grep '^ECO125:\|^round period\|class ' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)/eco.log
+	$$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	$$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=$(1)
+	touch $$@
+endef
+$(eval $(call eco125_round,eco125_1,eco2))
+$(eval $(call eco125_round,eco125_2,eco125_1))
+
+flow-eco125: $(BACKEND_STAMPS)/$(ECO125_LAST).done
 
 # Hand-off views of the final database after the ECO rounds: GDS, LEF,
 # Liberty at three corners, netlist, SPEF and SDC

@@ -75,6 +75,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Wire parasitics
+# Every stage estimates wires with the platform's layer RC, capacitance
+# scaled to the corner: maximum RC at slow, minimum at fast, as sign-off
+# extracts them.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -11,9 +11,8 @@ load_design eco_input.odb eco_input.sdc
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
-}
+# The nominal extraction, scaled to each corner's RC as sign-off reads it
+read_spef_corners $::env(RESULTS_DIR)/eco_input.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -41,9 +40,10 @@ source $::env(FLOW_SCRIPTS)/eco_capture.tcl
 # Long nets that cross a macro column come out slower once routed than the
 # placer expected, so their drivers are buffered first, 20% inside the slew
 # and load limits as in the flow, since sign-off extracts its own
-# parasitics. Setup aims 50 ps past zero and hold 30 ps.
+# parasitics. Setup aims 150 ps past zero, toward the 8.0 ns period of the
+# late change, and hold 30 ps.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.03
 report_worst_slack -max
 report_worst_slack -min
@@ -97,10 +97,14 @@ global_route -end_incremental
 # The new buffers' nets need the same antenna repair as the flow's route.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+# The loop tests the routed nets, not repair_antennas's result, which was
+# true with no violation left and cost two more routes a round.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
     detailed_route {*}$route_args
 }
-check_antennas
+set antenna_nets [check_antennas]
+utl::info FLW 871 "ECO: $round antenna repair rounds, $antenna_nets nets still over."
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

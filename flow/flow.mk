@@ -30,9 +30,9 @@ FLOW_SYNTH_SETTINGS = $(shell grep -E '^export (PLATFORM|DESIGN|VERILOG|SRAM|ADD
 # The flow reads only its own SDC and the two files that it sources.
 FLOW_SDC_INPUTS = constraints/flow.sdc constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/netlist.tcl flow/keepout.tcl flow/tracks.tcl \
-	flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl
+	flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/detail_place.tcl \
-	flow/sram_fanout.tcl
+	flow/sram_fanout.tcl flow/layer_rc.tcl
 HASH_synth := $(call flow_hash,$(FLOW_RTL))-$(FLOW_SYNTH_SETTINGS)-$(shell echo $(FLOW_RTL) | sha256sum | cut -c1-16)
 HASH_sdc := $(call flow_hash,$(FLOW_SDC_INPUTS))
 HASH_floorplan := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS))

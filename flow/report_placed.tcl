@@ -8,7 +8,8 @@ read_liberty -corner slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/R
 read_db $::env(REPORT_ODB)
 set ::env(CONSTRAINTS_DIR) [file dirname $::env(REPORT_SDC)]
 read_sdc $::env(REPORT_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 puts "period [get_property [get_clocks core_clk] period] ns"

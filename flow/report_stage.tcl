@@ -20,10 +20,11 @@ set ::clock_tree_built 1
 set ::env(CONSTRAINTS_DIR) [file dirname $::env(STAGE_SDC)]
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [info script]] layer_rc.tcl]
 if {[info exists ::env(STAGE_SPEF)]} {
-    foreach corner $corners { read_spef -corner $corner $::env(STAGE_SPEF) }
-    set parasitics extracted
+    read_spef_corners $::env(STAGE_SPEF)
+    set parasitics "extracted, maximum RC at slow and minimum at fast"
 } else {
     estimate_parasitics -placement
     set parasitics placement

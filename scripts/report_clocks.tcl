@@ -19,9 +19,10 @@ set ::clock_tree_built 1
 set ::env(CONSTRAINTS_DIR) [file dirname $::env(CLOCKS_SDC)]
 read_sdc $::env(CLOCKS_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [info script]] .. flow layer_rc.tcl]
 if {[info exists ::env(CLOCKS_SPEF)]} {
-    foreach corner $corners { read_spef -corner $corner $::env(CLOCKS_SPEF) }
+    read_spef_corners $::env(CLOCKS_SPEF)
 } else {
     estimate_parasitics -placement
 }
