@@ -1,6 +1,8 @@
-# SRAM clock branch, then setup and hold repair on the built tree
+# SRAM clock branch, clock leaves across the macros, then setup and hold
+# repair on the built tree
 
 source $::env(FLOW_SCRIPTS)/cts_sram_branch.tcl
+source $::env(FLOW_SCRIPTS)/clock_channels.tcl
 
 # Constraints on the tree
 # The port delays count from the registers' mean arrival, which only

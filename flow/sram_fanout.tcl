@@ -15,6 +15,14 @@
 # their pins, and the net that feeds the buffers runs along the channels and
 # the band, where the estimate holds. Resizing then buffers that net as it
 # needs and detailed placement legalizes the new buffers.
+#
+# A net that reaches one channel only gets the same buffer when its driver
+# stands outside that channel: in the third sign-off run a buffer that
+# global placement's timing repair put in the east south channel drove the
+# A_ADDR pins in the east north channel (0.950 ns of slew against 0.5952 ns,
+# runs/signoff_third.rst). After legalization the hook of detailed
+# placement (detail_place.tcl) fixes every sram_fanout_* buffer where it
+# stands, so that later repair sizes it in place and never moves it away.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +35,12 @@ proc sram_channel {inst} {
     return [expr {$slot < 2 ? "north" : "south"}]_$pair
 }
 
+# A driver more than this far in y from the middle of the pins stands
+# outside their channel (the channels are 113 um tall)
+set channel_reach 120.0
+
 set nets 0
+set outside_nets 0
 set buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -44,8 +57,22 @@ foreach net [$block getNets] {
         if {!$match} continue
         dict lappend groups [sram_channel $inst] $iterm
     }
-    if {[dict size $groups] < 2} continue
+    if {[dict size $groups] == 0} continue
     if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+    if {[dict size $groups] == 1} {
+        if {$driver eq ""} continue
+        set pin_y 0.0
+        set iterms [lindex [dict values $groups] 0]
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set pin_y [expr {$pin_y / [llength $iterms] / $dbu}]
+        set box [$driver getBBox]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {abs($driver_y - $pin_y) <= $channel_reach} continue
+        incr outside_nets
+    }
     incr nets
     dict for {channel iterms} $groups {
         set pins {}
@@ -65,7 +92,7 @@ foreach net [$block getNets] {
         incr buffers
     }
 }
-utl::info FLW 831 "SRAM inputs: $buffers channel buffers on $nets nets that reach more than one pin channel."
+utl::info FLW 831 "SRAM inputs: $buffers channel buffers on $nets nets, $outside_nets of them into one channel from a driver outside it."
 if {$nets == 0} {
     utl::error FLW 832 "no net into the SRAMs reaches more than one pin channel; the macro names or pins have changed"
 }
