@@ -32,3 +32,30 @@ check-scan-test:
 	grep -q '^SCAN FAIL chain 5 ' $(CHECKS_BUILD)/scan_swap/scan.log
 	! SCAN_BREAK=cut scripts/check_scan.sh $(SCAN_ODB) $(CHECKS_BUILD)/scan_cut
 	grep -q '^SCAN FAIL chain 3 ' $(CHECKS_BUILD)/scan_cut/scan.log
+
+# 125 MHz rounds: macro places and the power grid's Metal1, Metal5 and
+# TopMetal1 shapes as at the start (sign-off's [frozen] has no key for them)
+FROZEN_START ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco2/6_final.odb
+FROZEN_FINAL ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco125_2/6_final.odb
+FROZEN_DIR = $(CHECKS_BUILD)/frozen
+frozen_dump = mkdir -p $(FROZEN_DIR) && FROZEN_ODB=$(1) FROZEN_OUT=$(FROZEN_DIR)/$(2).txt $(3) \
+	openroad -exit -no_init scripts/frozen_dump.tcl </dev/null > $(FROZEN_DIR)/$(2).log 2>&1
+
+.PHONY: check-eco125-frozen check-eco125-frozen-test
+check-eco125-frozen:
+	$(call frozen_dump,$(FROZEN_START),start,)
+	$(call frozen_dump,$(FROZEN_FINAL),final,)
+	$(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/start.txt $(FROZEN_DIR)/final.txt
+
+# The same check must fail on a macro moved 4.8 um and on a
+# Metal5 strap cut in two.
+check-eco125-frozen-test:
+	$(call frozen_dump,$(FROZEN_START),start,)
+	$(call frozen_dump,$(FROZEN_FINAL),broken_macro,FROZEN_BREAK=macro)
+	! $(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/start.txt $(FROZEN_DIR)/broken_macro.txt \
+		> $(FROZEN_DIR)/broken_macro.result
+	grep -q '^FAIL macro new: ' $(FROZEN_DIR)/broken_macro.result
+	$(call frozen_dump,$(FROZEN_FINAL),broken_strap,FROZEN_BREAK=strap)
+	! $(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/start.txt $(FROZEN_DIR)/broken_strap.txt \
+		> $(FROZEN_DIR)/broken_strap.result
+	grep -q '^FAIL shape new: shape VDD Metal5 ' $(FROZEN_DIR)/broken_strap.result
