@@ -69,8 +69,8 @@
       "+test=registers",
       "+test=protocol",
       "+test=paced_source",
-      "+test=reset_in_run",
-      "+test=unread_tag_error"
+      "+test=unread_tag_error",
+      "+test=lost_transmit_0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -101,7 +101,7 @@ Second review
 -------------
 
 The plan and the requirements were read a second time, with nothing run, and
-three cases came out of it. Each now has a bench run of its own.
+three cases came out of it. Each now has a bench case of its own.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +134,8 @@ three cases came out of it. Each now has a bench run of its own.
        error that clears every mark, and gate 0 of transmit 0 starts the
        group afresh, so the marks only count the runs of one ensemble in
        stream order. The decision now clears the marks whichever way it goes.
-     - Bench run ``test=reset_in_run`` (reset inside transmit 1, and a lost
-       transmit 2 in the next ensemble)
+     - Bench run ``test=core_reset``, its last two cases (reset inside
+       transmit 1, and a lost transmit 2 in the next ensemble)
    * - A tag error in the next ensemble clears the marks of a group that is
        complete but unread, which opens its words to the waiting beat, so a
        good ensemble is dropped or read with one new transmit.

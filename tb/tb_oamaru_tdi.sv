@@ -1365,6 +1365,30 @@ module tb_oamaru_tdi;
     join
     wait_idle();
     check_counters_exact(0, 0, 4);
+
+    // Reset inside a transmit 1 run, with reads of the previous ensemble in
+    // progress
+    poller_on = 1;
+    push_ensemble(0);
+    reset_during_run(1, 40, 61);
+    push_ensemble(3);
+    push_ensemble(6);
+    wait_idle();
+    expect_scoreboard(1, 4, 8);
+    check_counters_exact(1, 4, 8);
+
+    // Reset inside a transmit 1 run, next ensemble without its group 0,
+    // transmit 2 run
+    reset_during_run(5, 90, 100);
+    for (int t = 0; t < 4; t++)
+      for (int g = 0; g < 4; g++)
+        if (g != 0 || t != 2)
+          push_run(2, g, t);
+    push_ensemble(4);
+    push_ensemble(7);
+    wait_idle();
+    expect_scoreboard(2, 8, 8);
+    check_counters_exact(2, 8, 8);
   endtask
 
   task automatic run_apb_reset();
@@ -1719,31 +1743,6 @@ module tb_oamaru_tdi;
     join
   endtask
 
-  task automatic run_reset_in_run();
-    poller_on = 1;
-
-    // Reads of the previous ensemble in progress at the reset
-    push_ensemble(0);
-    reset_during_run(1, 40, 61);
-    push_ensemble(3);
-    push_ensemble(6);
-    wait_idle();
-    expect_scoreboard(1, 4, 8);
-    check_counters_exact(1, 4, 8);
-
-    // Next ensemble without its group 0, transmit 2 run
-    reset_during_run(5, 90, 100);
-    for (int t = 0; t < 4; t++)
-      for (int g = 0; g < 4; g++)
-        if (g != 0 || t != 2)
-          push_run(2, g, t);
-    push_ensemble(4);
-    push_ensemble(7);
-    wait_idle();
-    expect_scoreboard(2, 8, 8);
-    check_counters_exact(2, 8, 8);
-  endtask
-
   task automatic push_ensemble_losing(int ensemble, int group, int tx, int gate);
     for (int t = 0; t < 4; t++)
       for (int g = 0; g < 4; g++)
@@ -1805,6 +1804,78 @@ module tb_oamaru_tdi;
     wait_idle();
     expect_scoreboard(2, 5, 19);
     check_counters_exact(2, 5, 19);
+  endtask
+
+  // Ensembles with no transmit 0 beat between them
+
+  task automatic push_transmits(int ensemble, int first_tx);
+    for (int t = first_tx; t < 4; t++)
+      for (int g = 0; g < 4; g++)
+        push_run(ensemble, g, t);
+  endtask
+
+  // Holds the sink for 2,000 cycles, then checks where the source waits.
+  // The FIFO fills with 16 estimates, so the owner's gates up to 16 past the
+  // last estimate out are read and free their words.
+  task automatic expect_source_wait(int ensemble, int group, int tx, int least_gate);
+    string state;
+    sink_hold = 1;
+    repeat (2000) @(posedge clk);
+    state = offered_valid && !iq_ready ? "waits" : "does not wait";
+    if (!offered_valid || iq_ready || int'(offered.ensemble) != ensemble
+        || int'(offered.group) != group || int'(offered.tx) != tx || int'(offered.gate) < least_gate)
+      fail($sformatf("sink held: source %s at (%0d, %0d, %0d) of ensemble %0d, expected a wait in run (%0d, %0d) of ensemble %0d at gate %0d or later",
+                     state, offered.group, offered.tx, offered.gate, offered.ensemble, group, tx, ensemble, least_gate));
+    else
+      $display("sink held: source waits at (%0d, %0d, %0d) of ensemble %0d with %0d estimates out",
+               offered.group, offered.tx, offered.gate, offered.ensemble, out_beat_count);
+    sink_hold = 0;
+  endtask
+
+  task automatic run_lost_transmit_0();
+    logic [31:0] value;
+    int out_base;
+    int done_base;
+
+    poller_on = 1;
+    out_base = out_beat_count;
+    done_base = groups_done;
+
+    // Ensemble 5 has no transmit 0 runs, so its transmit 1 follows transmit 3
+    // of ensemble 0 as a tag error, the layout stays the first one, and every
+    // one of its groups drops. Ensemble 2 then flips to the second layout,
+    // ensemble 3 keeps it in the same way, and ensemble 7 flips back.
+    push_ensemble(0);
+    push_transmits(5, 1);
+    push_ensemble(2);
+    push_transmits(3, 1);
+    push_ensemble(7);
+
+    // First layout kept
+    // Beat (g, t, k) of ensemble 5 takes the word of run (g, t) of ensemble
+    // 0, so it waits for group g. A wait for group t, or a layout flip at
+    // transmit 1, stops the source in run (0, 1) while group 1 is unread.
+    sink_hold = 1;
+    wait (groups_done >= done_base + 1);
+    expect_source_wait(5, 0, 1, 16);
+    wait_out_beats(out_base + GATES + 32);
+    expect_source_wait(5, 1, 1, 48);
+
+    // Second layout kept
+    // Group g of ensemble 2 owns the words of runs (t, g) of the first
+    // layout, which is where beat (g, t, k) of ensemble 3 goes.
+    wait (groups_done >= done_base + 5);
+    expect_scoreboard(1, 4, 5);
+    expect_source_wait(3, 0, 1, 16);
+    wait_out_beats(out_base + ENSEMBLE_ESTIMATES + GATES + 32);
+    expect_source_wait(3, 1, 1, 48);
+
+    wait_idle();
+    expect_scoreboard(2, 8, 12);
+    check_counters_exact(2, 8, 12);
+    apb_read_register(12'h00C, value);
+    if (value != 32'h3)
+      fail($sformatf("STATUS reads %h after two lost transmit 0 ensembles, expected 3", value));
   endtask
 
   task automatic run_config();
@@ -2013,8 +2084,8 @@ module tb_oamaru_tdi;
       "registers": run_registers();
       "protocol": run_protocol();
       "paced_source": run_paced_source();
-      "reset_in_run": run_reset_in_run();
       "unread_tag_error": run_unread_tag_error();
+      "lost_transmit_0": run_lost_transmit_0();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
