@@ -44,10 +44,10 @@ them lose their four transmit 0 runs, once in each layout.
      - first
      - read whole
 
-The sink is held four times for 2,000 cycles, from the first estimate of
-ensembles 0 and 2 and again after 160 of their estimates have left. The bench
-then checks where the source waits. With the sink held from the first
-estimate, group 0 has read at least gates 0 to 15 into the FIFO, so the
+The sink is held four times for 2,000 cycles, from the completion of group 0
+of ensembles 0 and 2, and again after 160 of their estimates have left. The
+bench then checks where the source waits. With the sink held from the
+completion, group 0 has read at least gates 0 to 15 into the FIFO, so the
 source must wait in run (0, 1) at gate 16 or later. After 160 estimates group
 0 is read whole and group 1 has read at least up to gate 47, so the source
 must wait in run (1, 1) at gate 48 or later. A guard that waits for group t,
@@ -75,7 +75,7 @@ Results
 -------
 
 We ran ``signoff run signoff/oamaru_tdi.toml --only bench`` on the bench before
-the change (commit fb462bb) and after it. Both pass all 16 items. The new run
+the change (commit fb462bb) and after it (commit f82907e). Both pass all 16 items. The new run
 prints::
 
    sink held: source waits at (0, 1, 18) of ensemble 5 with 0 estimates out
@@ -84,8 +84,9 @@ prints::
    sink held: source waits at (1, 1, 50) of ensemble 3 with 672 estimates out
    BENCH PASS
 
-The source waits two gates past the FIFO's 16 because the ingest's skid
-buffer holds two more beats behind the one that waits for its word.
+The source waits two gates later than the bound, at 18 and 50, because the
+ingest's two-entry skid buffer has already taken gates 16 and 17 (or 48 and
+49), and the first of them waits there for its word.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,8 @@ same way (``FAIL bench 15 of 16 items passed``)::
    BENCH FAIL at 60750.693 ns: beat (2, 1, 43) accepted while gate 43 of complete group 2 (ensemble 0, transmit 1) was 18 estimates from leaving
    BENCH FAIL stopping after 3 errors
 
-The bench stops at its third error, so the estimates of group 2 that the
-early beats would overwrite were not reached in these runs.
+The bench stops at its third error. In the second copy the early beats land
+on the words of group 2, but its estimates were not reached.
 
 Not checked
 -----------
