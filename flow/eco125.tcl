@@ -73,8 +73,11 @@ foreach net [$block getNets] {
 utl::info FLW 881 "ECO round: $clock_cells clock tree cells and $clock_nets clock nets held."
 
 # State before the round
+# Fill cells are taken out and put back by the round, so they are left out.
+proc eco_fill {inst} { string match sg13g2_fill_* [[$inst getMaster] getName] }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
+    if {[eco_fill $inst]} continue
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 proc net_pins {net} {
@@ -113,37 +116,6 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# What changed
-set added 0
-set resized 0
-set moved 0
-set changes [open $::env(REPORTS_DIR)/eco125_changes.txt w]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        incr added
-        puts $changes "added $name [[$inst getMaster] getName]"
-        continue
-    }
-    lassign [dict get $cells_before $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-        puts $changes "resized $name $master [[$inst getMaster] getName]"
-    }
-    if {$location ne [$inst getLocation]} {
-        incr moved
-        puts $changes "moved $name $location [$inst getLocation]"
-    }
-}
-set removed 0
-dict for {name before} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-        puts $changes "removed $name [lindex $before 0]"
-    }
-}
-close $changes
-
 # Wires of every net whose pins changed or moved are routed again
 set rerouted 0
 foreach net [$block getNets] {
@@ -168,7 +140,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "ECO125: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets to route again"
+puts "ECO125: $rerouted nets to route again"
 global_route -end_incremental
 
 # Detailed route, antenna diodes, fill and supplies
@@ -184,6 +156,39 @@ utl::info FLW 882 "ECO round: $round antenna repair rounds, $antenna_nets nets s
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# What changed, antenna diodes included
+set added 0
+set resized 0
+set moved 0
+set changes [open $::env(REPORTS_DIR)/eco125_changes.txt w]
+foreach inst [$block getInsts] {
+    if {[eco_fill $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        puts $changes "added $name [[$inst getMaster] getName]"
+        continue
+    }
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        puts $changes "resized $name $master [[$inst getMaster] getName]"
+    }
+    if {$location ne [$inst getLocation]} {
+        incr moved
+        puts $changes "moved $name $location [$inst getLocation]"
+    }
+}
+set removed 0
+dict for {name before} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        puts $changes "removed $name [lindex $before 0]"
+    }
+}
+close $changes
+puts "ECO125: $added cells added, $removed removed, $resized resized, $moved moved"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -108,3 +108,44 @@ the select logic followed the transfer registers into the channels (cell
 density 0.72 in the east column's south channel), and global routing still
 overflowed there after 30 extra iterations (2,304 congestion entries, most
 at x 1,800 to 2,300 um, y 300 to 700 um). The run was stopped.
+
+Transfer registers in the band between the mouths (tried after the third sign-off run, dropped)
+-----------------------------------------------------------------------------------------------
+
+The fourth try followed the data flow: each column's 256 transfer registers
+were held ``FIRM`` through global placement on a sparse grid in the band
+beside the column, six to a row on every other row, 10 um from the column,
+between its two channel mouths and 30 um clear of both (the north
+channel's banks above the middle, the south channel's below), and released
+after it. The build was a scratch copy of commit fb462bb, with the flow's
+new RC corners, at 6 threads.
+
+With the transfer registers alone held, global placement pulled the capture
+registers after them: 850 of the 1,024 capture cells ended outside the
+channels, away from the A_DOUT pins. In a second pass the capture registers
+were also held beside their pins, one row inside the channel. Placement then
+kept all of them in place, and timing after the tree was a little better
+than the free placement of the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup after the tree, 8.333 / 8.0 ns (functional SDC)
+     - Global route
+   * - Free (fb462bb, the main build)
+     - +0.180 / -0.153
+     - no overflow, 3,587 mm; -1.26 ns at 8.333 ns on the global routes
+   * - Transfer and capture registers held, fourth try
+     - +0.246 / -0.087
+     - overflow 544 (Metal3 295, Metal2 138), 4,372 mm; stopped
+
+The overflow sat at the east column's south channel mouth and around it (x
+1,550 to 1,700 um, y 350 to 700 um, 483 congestion entries), made of the
+lanes' ``slot_data`` nets (426 entries) and ``capture_data`` nets (280): the
+capture words now leave the channel to reach the band, while select logic
+that still sat in the east south channel (441 cells, down from 1,198) takes
+words back in through the same mouth. Global routing gave up with GRT-0116.
+This is the fourth placement change of the transfer path that ends in
+overflow at a channel mouth. The main build keeps the free placement, and
+the remaining setup misses go to the ECO rounds.
