@@ -135,7 +135,7 @@ ECO1_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
 ECO1_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
 ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco2
 ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco2
-BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl flow/eco_capture.tcl)
+BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl)
 BACKEND_HASH_eco2 := $(BACKEND_HASH_eco)
 
 # $(1) the round's variant

@@ -31,10 +31,14 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Capture registers that placement left in the wrong channel go back
+# Capture registers stay where placement left them. Moving the few outside
+# their channel back beside their pins, as earlier rounds did, left their
+# clock leaves behind: 0.350 ns of clock-pin slew and 104 hold misses at the
+# fast corner after this round on the placement of commit f48835b
+# (runs/signoff_fourth.rst). The tree now splits such leaves itself
+# (clock_channels.tcl).
 remove_fillers
 global_route -start_incremental
-source $::env(FLOW_SCRIPTS)/eco_capture.tcl
 
 # Repair
 # Long nets that cross a macro column come out slower once routed than the
