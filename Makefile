@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 
-.PHONY: all test ci model model-broken cases model-check function signoff
+.PHONY: signoff-margin8 all test ci model model-broken cases model-check function signoff
 
 all: flow-eco flow-views
 
@@ -49,4 +49,13 @@ signoff: flow-eco
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/oamaru_tdi || true
 	$(MAKE) check-xprop flow-layout-check flow-layout-check-test LAYOUT_RESULTS=$(ECO_RESULTS)
 	$(MAKE) check-scan check-scan-test SCAN_ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) signoff-margin8
 	$(PYTHON) -c "import json, sys; verdict = json.load(open('build/signoff/oamaru_tdi/report.json'))['verdict']; print('signoff verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"
+
+# Setup of the base database at the 8.0 ns of the late change, timed by the
+# sign-off command alone (a measurement: its verdict is PARTIAL at best)
+signoff-margin8: flow-eco
+	signoff run signoff/oamaru_tdi_margin8.toml --only slack --out build/signoff/oamaru_tdi_margin8 || true
+	$(PYTHON) -c "import json; r = json.load(open('build/signoff/oamaru_tdi_margin8/report.json')); \
+		item = [i for i in r['checks']['slack']['items'] if i['name'] == 'setup/func/slow_1p08V_125C'][0]; \
+		print('setup at 8.0 ns:', item['text'])"

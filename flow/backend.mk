@@ -124,19 +124,16 @@ $(BACKEND_STAMPS)/final.done: $(BACKEND_STAMPS)/final.sha $(BACKEND_STAMPS)/rout
 	$(BACKEND_CHECK) > $(BACKEND_REPORTS)/check_layout.txt; status=$$?; cat $(BACKEND_REPORTS)/check_layout.txt; exit $$status
 	touch $@
 
-# Timing ECO rounds on the routed database, each in a variant of its own
-# The first round starts from the filled database and the flow's extraction
-# of it. Its repair sees the routes only through that extraction, so nets
-# that it buffers or moves are judged on estimates; the second round runs
-# the same script on the first round's database and its new extraction.
-# On the database of dc59112 the first round ended at -0.911 ns and a second
-# one, tried in a scratch folder, at -0.270 ns (runs/signoff_second.rst).
-ECO1_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
-ECO1_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
-ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco2
-ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco2
+# Timing ECO round on the routed database, in a variant of its own
+# It starts from the filled database and the flow's extraction of it, read
+# at each corner's RC. A second round on the first one's extraction was run
+# on commit 2b861cd and made setup worse (-0.133 to -0.394 ns): the few nets
+# that it touched were routed again round a macro column, and the hold
+# delay cells on the lane paths stayed (runs/signoff_fourth.rst). One round
+# stands.
+ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
+ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
 BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl)
-BACKEND_HASH_eco2 := $(BACKEND_HASH_eco)
 
 # $(1) the round's variant
 define eco_route_check
@@ -144,29 +141,17 @@ define eco_route_check
 	echo "backend: $$violations router violations after the ECO round $(1)"; test "$$violations" = 0
 endef
 
-flow-eco: $(BACKEND_STAMPS)/eco2.done
+flow-eco: $(BACKEND_STAMPS)/eco.done
 $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.done
 	$(backend_config)
-	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
-	cp $(BACKEND_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco_input.odb
-	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco_input.sdc
-	cp $(BACKEND_RESULTS)/6_final.spef $(ECO1_RESULTS)/eco_input.spef
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
+	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_input.sdc
+	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
 	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
 	$(call eco_route_check,eco)
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco
-	touch $@
-
-$(BACKEND_STAMPS)/eco2.done: $(BACKEND_STAMPS)/eco2.sha $(BACKEND_STAMPS)/eco.done
-	$(backend_config)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco2
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
-	cp $(ECO1_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
-	$(BACKEND_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
-	$(call eco_route_check,eco2)
-	$(BACKEND_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
-	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco2
 	touch $@
 
 backend-eco-report:
@@ -175,7 +160,7 @@ backend-eco-report:
 # 125 MHz timing ECO rounds
 # The late change: the core clock goes to 8.0 ns by rounds of flow/eco125.tcl
 # on the routed database, each in a variant of its own (eco125_1, ...). The
-# first starts from the signed-off 120 MHz database (eco2), each later one
+# first starts from the signed-off 120 MHz database (eco), each later one
 # from the previous round's final database and extraction. The rounds touch
 # no clock tree cell and change no logic; signoff/oamaru_tdi_eco125.toml
 # signs the last one off against the start.
@@ -202,7 +187,7 @@ $(BACKEND_STAMPS)/$(1).done: $(BACKEND_STAMPS)/$(1).sha $(BACKEND_STAMPS)/$(2).d
 	$$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=$(1)
 	touch $$@
 endef
-$(eval $(call eco125_round,eco125_1,eco2))
+$(eval $(call eco125_round,eco125_1,eco))
 $(eval $(call eco125_round,eco125_2,eco125_1))
 
 flow-eco125: $(BACKEND_STAMPS)/$(ECO125_LAST).done
@@ -211,7 +196,7 @@ flow-eco125: $(BACKEND_STAMPS)/$(ECO125_LAST).done
 # Liberty at three corners, netlist, SPEF and SDC
 VIEWS_DIR = build/views
 flow-views: $(BACKEND_STAMPS)/views.done
-$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/eco2.done flow/views.tcl
+$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/eco.done flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 		VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \

@@ -25,7 +25,7 @@ gds = "$backend/$round/6_final.gds"
 # compared with the start by the project's own check
 # (make check-eco125-frozen).
 [frozen]
-start = "$backend/eco2/6_final.odb"
+start = "$backend/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the late change moves the core clock from 8.333 to 8.0 ns on the routed database, with the RTL and the netlist frozen"
 

@@ -9,7 +9,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco2"
+backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/oamaru_tdi/base/1_2_yosys.v"
