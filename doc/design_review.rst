@@ -146,3 +146,78 @@ three cases came out of it. Each now has a bench case of its own.
      - Bench run ``test=unread_tag_error`` (sink held off, lost gate in the
        next ensemble, with the group waiting and with it queued)
 
+
+Layout review
+-------------
+
+The first full pass was read back against its three sign-off runs and the
+databases behind them, and seven cases came out. Each was settled with a
+run, recorded in runs/; the fourth sign-off run (runs/signoff_fourth.rst)
+gives the state after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Read path placed across a macro column: transfer_data[236] to lane 1's
+       current_i[4] missed setup by 0.463 ns in the third run, because
+       global placement put lane word-select logic in the east column's
+       south channel and the transfer registers in its north channel, and the
+       routed nets went round the column.
+     - high
+     - Not fixed in placement. Four changes of the transfer path were tried
+       and each overflowed global routing at a channel mouth, the last with
+       the transfer registers seeded in the band between the mouths and the
+       capture registers held at their pins (overflow 544). The flow now
+       repairs at sign-off's RC corners and one ECO round takes the rest,
+       which leaves -0.133 ns on 2 endpoints.
+     - runs/placement_channels.rst, runs/signoff_fourth.rst; the open row in
+       signoff/pending
+   * - The flow read -0.270 ns where sign-off read -0.463 ns on the same
+       database, so repair and ECO rounds were judged on a kinder figure.
+     - high
+     - Fixed. Sign-off times the slow corner at maximum RC and the fast
+       corner at minimum RC (capacitance x1.12 and x0.88 of the same
+       extraction), and the flow's worst path was a scan_en path that the
+       functional mode holds at 0. flow/layer_rc.tcl sets both corners'
+       RC for every estimate and reads the SPEF scaled per corner, and the
+       stage reports give the functional mode's figure.
+     - runs/correlation.rst (the flow's SPEF with the slow corner's unit
+       equals sign-off to the picosecond); the fourth run, flow and sign-off
+       both -0.133 ns after the ECO round
+   * - SRAM address slew of 0.950 ns against 0.595 ns behind buffers that
+       placement's timing repair put in the other pin channel.
+     - medium
+     - Fixed. The channel buffers also go on nets into one channel from a
+       driver outside it, and are fixed in place after legalization, so
+       later repair sizes them where they stand.
+     - Sign-off's electrical check, fourth run (no slew miss)
+   * - Loads on transfer register outputs up to 349.8 fF against 300 fF.
+     - medium
+     - Follows the first case. The ECO round repairs 20% inside the limits at
+       the right RC now; 19 pins stay over by up to 23 fF.
+     - The open row in signoff/pending
+   * - Clock-pin slew of 405 ps at the typical corner on 16 ingest head
+       registers, whose leaf buffer stood in the other channel of the column.
+     - medium
+     - Fixed. After the tree, flow/clock_channels.tcl gives every group of
+       sinks that a leaf reaches only across a macro or over more than 200 um
+       a buffer of its own at their middle. The ECO round no longer moves
+       capture registers, which left their clock leaves long.
+     - Sign-off's clocks check, fourth run (no pin over 150 ps)
+   * - The 125 MHz rounds start from the base, so its slack at 8.0 ns bounds
+       what they must recover.
+     - medium
+     - Measured by sign-off itself on each base database
+       (signoff/oamaru_tdi_margin8.toml, ``make signoff-margin8``).
+     - runs/signoff_fourth.rst
+   * - The ECO script's antenna loop ran two more detailed routes after a
+       repair that found nothing.
+     - low
+     - Fixed. The loop tests ``check_antennas`` on the routed nets.
+     - The ECO round's log in the fourth run (one or two repair rounds, none
+       left over)

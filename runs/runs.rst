@@ -214,3 +214,30 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - not run
      - not read
      - placement_channels.rst
+   * - Transfer and capture registers seeded in the band and at their pins (scratch copy of fb462bb, 6 threads)
+     - global route (stopped)
+     - +0.246 after the tree (functional SDC)
+     - 0.000 after the tree
+     - +0.066 (fast +0.009) after the tree
+     - 544 (GRT-0116), at the east south channel mouth
+     - not run
+     - not read
+     - placement_channels.rst
+   * - Fourth sign-off run, ``make signoff`` on 6d6f20a (sign-off's RC corners in the flow, one ECO round)
+     - GDS after one ECO round
+     - -0.133 (flow and signoff alike); -0.466 at 8.0 ns (signoff)
+     - -0.146 (signoff)
+     - +0.032 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 2.080
+     - signoff_fourth.rst
+   * - Second ECO round on the fourth run's database (2b861cd, dropped)
+     - GDS after two ECO rounds
+     - -0.394 (flow)
+     - -0.732 (flow)
+     - +0.076 (fast +0.032) (flow)
+     - 0
+     - 0 router violations; DRC not run
+     - 2.080
+     - signoff_fourth.rst

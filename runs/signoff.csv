@@ -3,16 +3,16 @@ oamaru_tdi,bench_first_estimate_latency,38
 oamaru_tdi,bench_group_cycles_per_gate,6
 oamaru_tdi,bench_paced_stall_cycles,0
 oamaru_tdi,bench_sustained_cycles_per_gate,6.094
-oamaru_tdi,cell_area_um2,879973
+oamaru_tdi,cell_area_um2,878984
 oamaru_tdi,core_area_um2,3.60273e+06
 oamaru_tdi,die_area_um2,3.74432e+06
-oamaru_tdi,excepted_endpoints,3492
+oamaru_tdi,excepted_endpoints,3486
 oamaru_tdi,exceptions,14
-oamaru_tdi,hold_slack_ns,0.016766
+oamaru_tdi,hold_slack_ns,0.031798
 oamaru_tdi,max_delays_ns,8
 oamaru_tdi,period_ns,8.333
-oamaru_tdi,power_mw,64.8683
-oamaru_tdi,setup_slack_ns,-0.463187
+oamaru_tdi,power_mw,65.1
+oamaru_tdi,setup_slack_ns,-0.132551
 oamaru_tdi,synth_cells,41592
-oamaru_tdi,timed_endpoints,30599
-oamaru_tdi,wire_length_um,2.86533e+06
+oamaru_tdi,timed_endpoints,30596
+oamaru_tdi,wire_length_um,2.83928e+06

@@ -114,10 +114,13 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "byte address bits of a word-addressed map, and write data bits above the eight that the widest register (NOISE_FLOOR) stores"
 
-# Instances added plus moved over all rounds, against the start's
+# Instances added plus moved over all rounds, as a share of the start's
+# 48,736 placed instances (placed_cells of the fourth sign-off run, commit
+# 6d6f20a, on the start database). The [frozen] figures count from the start,
+# so they cover every round so far.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_moved) * 100.0 / start_cells"
+value = "(cells_added + cells_moved) * 100.0 / 48736"
 max = 3.0
 
 [power]

@@ -16,89 +16,90 @@ database.
 Figures come from the runs named in the last column (records in runs/), on
 the commits given there. The slow corner is 1.08 V and 125 C. The RTL is
 frozen at commit df4b544, and the outline is fixed from its netlist. Nothing
-is signed off: the third whole `signoff run` (runs/signoff_third.rst, on
-commit 0394f1a) failed on the items that signoff/pending lists.
+is signed off: the fourth whole `signoff run` (runs/signoff_fourth.rst,
+`make signoff` on commit 6d6f20a) ended SIGNOFF OPEN, with setup and load
+misses that signoff/pending lists.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -0.463 ns (11 endpoints, transfer registers to lane word select routed round a macro column) | third sign-off run, 0394f1a |
-| Core clock after the timing ECO | 8.0 ns (125 MHz) | no 125 MHz round yet; the flow reads -0.520 ns at 8.0 ns after the second 120 MHz ECO round | third sign-off run, 0394f1a |
-| APB clock | 20 ns, asynchronous | met in both modes | third sign-off run, 0394f1a |
-| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.017 ns | third sign-off run, 0394f1a |
+| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -0.133 ns (2 endpoints, 0.146 ns in all, lane 1 word select routed round the east macro column) | fourth sign-off run, 6d6f20a |
+| Core clock after the timing ECO | 8.0 ns (125 MHz) | no 125 MHz round on this base yet; sign-off reads -0.466 ns on the base at 8.0 ns (17 endpoints, 1.936 ns in all; -0.796 ns and 39 endpoints on the third run's base) | `make signoff-margin8`, 6d6f20a |
+| APB clock | 20 ns, asynchronous | met in both modes | fourth sign-off run, 6d6f20a |
+| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.032 ns (fast corner) | fourth sign-off run, 6d6f20a |
 | Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, c77c040 |
 | Sustained rate | recorded | 6.094 cycles per gate (8.312 with the fixed layout of 64e64d6) | bench `test=workload`, c77c040 |
 | Source at one beat every three cycles | never held back | 0 stall cycles (2,031 with the fixed layout) | bench `test=paced_source`, c77c040 |
 | First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, c77c040 |
 | Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | floorplan check, 565a51f |
-| Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f |
-| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check, third sign-off run, 0394f1a |
+| Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f; `die_area_um2` goal in the fourth sign-off run |
+| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check, fourth sign-off run, 6d6f20a |
 | Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 565a51f |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check, third sign-off run, 0394f1a |
-| Antenna | no violation | none (repaired in the ECO rounds) | third sign-off run, 0394f1a |
-| Slew, load and fanout limits | Liberty's | 9 SRAM address pins over in slew (0.950 ns against 0.595 ns), 66 pins over in load (349.8 fF against 300 fF), fanout met | third sign-off run, 0394f1a |
-| Clock-pin slew | 150 ps at the typical corner | 405 ps on 16 ingest head registers | third sign-off run, 0394f1a |
-| Power | recorded | 64.9 mW at the typical corner, workload run | third sign-off run, 0394f1a |
-| Static IR drop | 3% per rail | 0.091% VDD, 0.115% VSS, fed over the block's TopMetal1 pins | third sign-off run, 0394f1a |
-| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | third sign-off run, 0394f1a |
-| Bench coverage | 90% of lines and branches | 100% and 100% | third sign-off run, 0394f1a |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | third sign-off run, 0394f1a |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check, fourth sign-off run, 6d6f20a |
+| Antenna | no violation | none | fourth sign-off run, 6d6f20a |
+| Slew, load and fanout limits | Liberty's | slew and fanout met; 19 pins over in load at the slow corner (worst 323.2 fF against 300 fF) | fourth sign-off run, 6d6f20a |
+| Clock-pin slew | 150 ps at the typical corner | met on all 6,463 register clock pins | fourth sign-off run, 6d6f20a |
+| Power | recorded | 65.1 mW at the typical corner, workload run | fourth sign-off run, 6d6f20a |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.113% VSS, fed over the block's TopMetal1 pins | fourth sign-off run, 6d6f20a |
+| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | fourth sign-off run, 6d6f20a |
+| Bench coverage | 90% of lines and branches | 100% and 100% | fourth sign-off run, 6d6f20a |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | fourth sign-off run, 6d6f20a |
+
+The flow's own timing now agrees with sign-off's on the same database: both
+read -0.133 ns after the ECO round (runs/correlation.rst gives the cause of
+the earlier 0.19 ns gap).
 
 ## Status
 
-The block is one flat level, so its timing is flat timing. The first whole
-`signoff run` of the routed design was made by `make signoff` on a clean
-checkout of commit 04d0b73 (runs/signoff_first.rst). The second was made by
-`make signoff` on commit da1b6ee, after the flow had been run again from
-placement with a buffer per pin channel on the SRAM inputs and an ECO round
-that returns misplaced capture registers to their channel
-(runs/placement_channels.rst, runs/signoff_second.rst). The third was made
-by `make signoff` on commit 0394f1a, which adds a second ECO round on the
-first one's extraction (runs/signoff_third.rst). Its verdict was SIGNOFF
-FAIL, with 26 checks passed, slack failed (the setup miss that
-signoff/pending lists, and two hold rows that nothing failed under any
-more, now removed), and clocks and electrical open with every miss listed.
-Every miss that is still open stands in signoff/pending with its figure,
-and runs/signoff.csv holds the run's figures.
+The block is one flat level, so its timing is flat timing. Four whole
+`signoff run`s of the routed design are recorded: the first on a clean
+checkout of 04d0b73, the second and third on da1b6ee and 0394f1a
+(runs/signoff_first.rst to runs/signoff_third.rst), and the fourth on
+6d6f20a, after the flow was run again from the floorplan with the RC
+corners of sign-off, the new SRAM input buffers and clock leaf split, and
+one ECO round (runs/signoff_fourth.rst). Its verdict was SIGNOFF OPEN:
+every check passed but electrical and slack, whose misses stand in
+signoff/pending with their figures. runs/signoff.csv holds the run's figures.
 
 Closed:
-- the interface specification, the design plan, the two review tables and the
+- the interface specification, the design plan, the review tables and the
   corner-turn protocol models (`make model`, 54 million states);
 - the reference model, the vectors and the self-checking testbench, which
-  passes all twelve runs, with 100% line and branch coverage;
-- the full-size RTL at `LANES` = 2, frozen at commit df4b544 after the
-  corner-turn layouts that sustain 6.1 cycles a gate;
+  passes all twelve runs (among them `lost_transmit_0`, two ensembles
+  without a transmit 0 between them), with 100% line and branch coverage;
+- the full-size RTL at `LANES` = 2, frozen at commit df4b544;
 - the outline fixed from the frozen netlist, the floorplan, placement, clock
-  trees (the SRAM branch 0.61 ns ahead of the registers after the ECO
-  rounds), global
-  routing without overflow, detailed routing, fill and the GDS;
-- two scripted timing ECO rounds on the routed database (`make flow-eco`),
-  the second on the first one's extraction, with antenna repair (no
-  violation left in the second and third sign-off runs), and the hand-off views
-  (`make flow-views`, built from the second round's database: GDS, LEF,
+  trees, global routing without overflow, detailed routing, fill and the GDS;
+- timing in the flow at sign-off's RC corners (`flow/layer_rc.tcl`), with
+  the functional mode's figure beside the flow SDC's in every stage report;
+- SRAM address slew and clock-pin slew, both met in the fourth run;
+- one scripted timing ECO round on the routed database (`make flow-eco`),
+  with antenna repair, and the hand-off views (`make flow-views`: GDS, LEF,
   Liberty at the slow, typical and fast corners, each written in a session
   of its own, netlist, SPEF and SDC);
-- from `signoff`: equivalence, RTL match, gate-level simulation, crossings,
-  structure (after the register map's allowances), grid, macros, placement,
-  routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, SDC,
-  exceptions, constraints, goals, hold in every mode and corner, and
-  shift-mode setup;
+- from `signoff`: every check but slack and electrical, among them
+  equivalence, RTL match, gate-level simulation, crossings, clocks, DRC, LVS,
+  antennas, IR drop, power and the outline goal;
 - the project's own checks: floorplan, size and scan targets, the four-state
   reset simulation, the scan shift through all eight chains and the layout
   check, each seen to fail on a planted fault.
 
 Open (signoff/pending gives each figure):
-- setup at 8.333 ns: -0.463 ns on 11 endpoints, from transfer registers in
-  the east column's north channel to lane word-select logic that global
-  placement put into the same column's south channel, so the routed nets go
-  round the column;
-- 66 load misses on such nets at the slow corner (worst 349.8 fF against
-  300 fF), and slew on 9 SRAM address pins (0.950 ns against 0.595 ns),
-  behind buffers that placement's repair put in the other channel;
-- clock-pin slew of 16 ingest head registers, 405 ps at the typical corner
-  against 150 ps;
-- placement that keeps logic out of the pin channels: three ways were
-  tried and each overflowed global routing (runs/placement_channels.rst);
-- the 125 MHz ECO rounds.
+- setup at 8.333 ns: -0.133 ns on 2 endpoints, lane 1's previous-word
+  select to its previous_q registers. Global placement puts word-select logic
+  into the east column's pin channels, so its nets go round the column, and
+  hold delay cells sit on the same paths. Four placement changes of the
+  transfer path each overflowed global routing
+  (runs/placement_channels.rst), and a second ECO round made setup worse
+  (-0.394 ns), so the class stays open with its best figure;
+- 19 load misses at the slow corner on the same nets, worst 323.2 fF
+  against 300 fF;
+- the netlist is not declared frozen, since the base has not passed;
+- the 125 MHz rounds: the round script (`flow/eco125.tcl`, `make
+  flow-eco125`), the configuration (`signoff/oamaru_tdi_eco125.toml`), the
+  check of macro places and grid shapes (`make check-eco125-frozen`, seen to
+  fail on a moved macro and a cut strap) and the round record script
+  (`scripts/eco125_record.py`) are written. The round script ran once on a
+  scratch database derived from the third run's (round period 8.0 ns, 4 cells added, 52 resized, 21 moved, no router violation); no round has run on this base.
 
 ## Building and testing
 
@@ -116,8 +117,11 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), two timing ECO rounds on the routed database (`make flow-eco`, the `eco` and `eco2` variants, the second on the first one's extraction) and the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
-| `make signoff` | the flow and the ECO rounds, then `signoff run signoff/oamaru_tdi.toml --record` and the project's checks on the final database |
+| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), one timing ECO round on the routed database (`make flow-eco`, variant `eco`) and the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
+| `make signoff` | the flow and the ECO round, then `signoff run signoff/oamaru_tdi.toml --record`, the project's checks on the final database and `make signoff-margin8` |
+| `make signoff-margin8` | `signoff run signoff/oamaru_tdi_margin8.toml --only slack`: sign-off's setup of the base database with the core clock at 8.0 ns |
+| `make flow-eco125` | the 125 MHz timing ECO rounds on the base database (variants `eco125_1` and `eco125_2`, `flow/eco125.tcl`), signed off by `signoff/oamaru_tdi_eco125.toml` |
+| `make check-eco125-frozen` | macro places and the grid's Metal1, Metal5 and TopMetal1 shapes of the last 125 MHz round against the base (`check-eco125-frozen-test` plants a moved macro and a cut strap) |
 | `make model` | the Murphi models of the corner-turn protocol (rumur, a few minutes, outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
