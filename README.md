@@ -23,7 +23,7 @@ misses that signoff/pending lists.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -0.133 ns (2 endpoints, 0.146 ns in all, lane 1 word select routed round the east macro column) | fourth sign-off run, 6d6f20a |
-| Core clock after the timing ECO | 8.0 ns (125 MHz) | no 125 MHz round on this base yet; sign-off reads -0.466 ns on the base at 8.0 ns (17 endpoints, 1.936 ns in all; -0.796 ns and 39 endpoints on the third run's base) | `make signoff-margin8`, 6d6f20a |
+| Core clock after the timing ECO | 8.0 ns (125 MHz) | -0.466 ns on the base at 8.0 ns (17 endpoints; -0.796 ns on the third run's base); the first 125 MHz round read -0.732 ns (9 endpoints) and is not signed off | `make signoff-margin8`, 6d6f20a; runs/eco125_rounds.rst, a64e5b9 |
 | APB clock | 20 ns, asynchronous | met in both modes | fourth sign-off run, 6d6f20a |
 | Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.032 ns (fast corner) | fourth sign-off run, 6d6f20a |
 | Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, c77c040 |
@@ -98,8 +98,11 @@ Open (signoff/pending gives each figure):
   flow-eco125`), the configuration (`signoff/oamaru_tdi_eco125.toml`), the
   check of macro places and grid shapes (`make check-eco125-frozen`, seen to
   fail on a moved macro and a cut strap) and the round record script
-  (`scripts/eco125_record.py`) are written. The round script ran once on a
-  scratch database derived from the third run's (round period 8.0 ns, 4 cells added, 52 resized, 21 moved, no router violation); no round has run on this base.
+  (`scripts/eco125_record.py`) are written. One round ran on this base
+  (runs/eco125_rounds.rst): it kept the clock tree, logic, pins, macros and
+  grid as they were (3 cells added, 20 moved, 0.047% of the start) but took
+  setup at 8.0 ns from -0.466 to -0.732 ns, and no whole sign-off run of it
+  was made.
 
 ## Building and testing
 
