@@ -118,7 +118,10 @@ beside the column, six to a row on every other row, 10 um from the column,
 between its two channel mouths and 30 um clear of both (the north
 channel's banks above the middle, the south channel's below), and released
 after it. The build was a scratch copy of commit fb462bb, with the flow's
-new RC corners, at 6 threads.
+new RC corners, at 6 threads. The two hook scripts of this try
+(``PRE_GLOBAL_PLACE_TCL`` and ``POST_GLOBAL_PLACE_TCL``) are kept in the
+history at commit 2b861cd as flow/transfer_seed.tcl and
+flow/transfer_release.tcl; they are not part of the flow.
 
 With the transfer registers alone held, global placement pulled the capture
 registers after them: 850 of the 1,024 capture cells ended outside the
