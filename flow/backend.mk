@@ -124,15 +124,18 @@ $(BACKEND_STAMPS)/final.done: $(BACKEND_STAMPS)/final.sha $(BACKEND_STAMPS)/rout
 	$(BACKEND_CHECK) > $(BACKEND_REPORTS)/check_layout.txt; status=$$?; cat $(BACKEND_REPORTS)/check_layout.txt; exit $$status
 	touch $@
 
-# Timing ECO round on the routed database, in a variant of its own
-# It starts from the filled database and the flow's extraction of it, read
-# at each corner's RC. A second round on the first one's extraction was run
-# on commit 2b861cd and made setup worse (-0.133 to -0.394 ns): the few nets
-# that it touched were routed again round a macro column, and the hold
-# delay cells on the lane paths stayed (runs/signoff_fourth.rst). One round
-# stands.
-ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco
-ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco
+# Timing ECO rounds on the routed database, each in a variant of its own
+# The base has two: eco (flow/eco.tcl) repairs slew, load, setup and hold
+# on the flow's extraction of the filled database; eco_size
+# (flow/eco_size.tcl) then works on the extraction of eco's routed
+# database with sizes only, so that each change is timed on routed wires.
+# A second eco.tcl round on the first one's extraction was run on commit
+# 2b861cd and made setup worse (-0.133 to -0.394 ns): the buffer that it put
+# on a transfer register's net was judged without wires, and its net was
+# routed round a macro column (runs/signoff_fourth.rst).
+ECO_VARIANTS = eco eco_size eco_size2
+ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco_size2
+ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco_size2
 BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl)
 
 # $(1) the round's variant
@@ -141,13 +144,14 @@ define eco_route_check
 	echo "backend: $$violations router violations after the ECO round $(1)"; test "$$violations" = 0
 endef
 
-flow-eco: $(BACKEND_STAMPS)/eco.done
+flow-eco: $(BACKEND_STAMPS)/eco_size2.done
 $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.done
 	$(backend_config)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
-	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
-	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_input.sdc
-	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
+	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco \
+		$(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/eco
+	cp $(BACKEND_RESULTS)/6_final.odb $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco/eco_input.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco/eco_input.sdc
+	cp $(BACKEND_RESULTS)/6_final.spef $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco/eco_input.spef
 	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
 	$(call eco_route_check,eco)
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -157,21 +161,11 @@ $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.do
 backend-eco-report:
 	$(call backend_report,6_final,STAGE_SPEF=$(BACKEND_RESULTS)/6_final.spef)
 
-# 125 MHz timing ECO rounds
-# The late change: the core clock goes to 8.0 ns by rounds of flow/eco125.tcl
-# on the routed database, each in a variant of its own (eco125_1, ...). The
-# first starts from the signed-off 120 MHz database (eco), each later one
-# from the previous round's final database and extraction. The rounds touch
-# no clock tree cell and change no logic; signoff/oamaru_tdi_eco125.toml
-# signs the last one off against the start.
-ECO125_ROUNDS = eco125_1 eco125_2
-ECO125_LAST = $(lastword $(ECO125_ROUNDS))
-ECO125_SETUP_MARGIN = 0.05
-BACKEND_HASH_eco125_1 := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco125.tcl)-$(BACKEND_HASH_eco)
-BACKEND_HASH_eco125_2 := $(BACKEND_HASH_eco125_1)
-
-# $(1) the round's variant, $(2) the variant it starts from
-define eco125_round
+# Sizing rounds (flow/eco_size.tcl)
+# $(1) the round's variant, $(2) the variant it starts from, $(3) its
+# settings, given to the round's script in the environment
+define eco_size_round
+BACKEND_HASH_$(1) := $$(call backend_hash,$$(BACKEND_SETTINGS) flow/eco_size.tcl flow/eco_sizing.tcl)-$$(BACKEND_HASH_$(2))-$$(shell echo '$(3)' | sha256sum | cut -c1-8)
 $(BACKEND_STAMPS)/$(1).done: $(BACKEND_STAMPS)/$(1).sha $(BACKEND_STAMPS)/$(2).done
 	$$(backend_config)
 	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1) $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1) \
@@ -179,36 +173,70 @@ $(BACKEND_STAMPS)/$(1).done: $(BACKEND_STAMPS)/$(1).sha $(BACKEND_STAMPS)/$(2).d
 	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_final.odb $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.odb
 	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_1_fill.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.sdc
 	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_final.spef $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.spef
-	CORE_PERIOD=8.0 ECO_SETUP_MARGIN=$(ECO125_SETUP_MARGIN) $$(BACKEND_ORFS) FLOW_VARIANT=$(1) \
-		RUN_SCRIPT=$(abspath flow/eco125.tcl) RUN_LOG_NAME_STEM=eco run
+	$(3) $$(BACKEND_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(abspath flow/eco_size.tcl) RUN_LOG_NAME_STEM=eco run
 	$$(call eco_route_check,$(1))
-	grep '^ECO125:\|^round period\|class ' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)/eco.log
+	grep '^ECO\|^round period\|class \|FLW-089' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)/eco.log
 	$$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	$$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=$(1)
 	touch $$@
 endef
-$(eval $(call eco125_round,eco125_1,eco))
-$(eval $(call eco125_round,eco125_2,eco125_1))
+
+# The base's sizing rounds, at the flow SDC's 8.333 ns: setup 100 ps past
+# zero, hold delay cells read on paths under 200 ps, 50 ps of hold kept
+# through them, loads within 90% of their limits, resized cells put back
+# where legalization would move them over 100 um (a guard of 15 um put 20
+# transfer registers back, and their buffers took the estimate from +0.18
+# to +0.02 ns). The second round works on
+# the first one's extraction: routing the first one's 232 nets again took
+# a few loads nearby from under 90% of their limits to 101% (eco_size,
+# runs/eco_size.rst).
+ECO_SIZE_SETTINGS = ECO_SETUP_MARGIN=0.10 ECO_RELAX_TARGET=0.20 ECO_HOLD_MARGIN=0.05 ECO_LOAD_FRACTION=0.9 ECO_MAX_MOVE=100
+$(eval $(call eco_size_round,eco_size,eco,$(ECO_SIZE_SETTINGS)))
+$(eval $(call eco_size_round,eco_size2,eco_size,$(ECO_SIZE_SETTINGS)))
+
+# 125 MHz timing ECO rounds
+# The late change: the core clock goes to 8.0 ns by sizing rounds on the
+# routed database, each in a variant of its own (eco125_1, ...). The first
+# starts from the signed-off 120 MHz database (eco_size2), each later one
+# from the previous round's final database and extraction. The rounds touch
+# no clock tree cell and change no logic; signoff/oamaru_tdi_eco125.toml
+# signs the last one off against the start.
+ECO125_ROUNDS = eco125_1 eco125_2
+ECO125_LAST = $(lastword $(ECO125_ROUNDS))
+ECO125_SETTINGS = CORE_PERIOD=8.0 ECO_SETUP_MARGIN=0.08 ECO_RELAX_TARGET=0.25 ECO_HOLD_MARGIN=0.05 ECO_LOAD_FRACTION=0.9 ECO_MAX_MOVE=100
+$(eval $(call eco_size_round,eco125_1,eco_size2,$(ECO125_SETTINGS)))
+$(eval $(call eco_size_round,eco125_2,eco125_1,$(ECO125_SETTINGS)))
 
 flow-eco125: $(BACKEND_STAMPS)/$(ECO125_LAST).done
 
-# Hand-off views of the final database after the ECO rounds: GDS, LEF,
-# Liberty at three corners, netlist, SPEF and SDC
+# Hand-off views of each revision's final database: GDS, LEF, Liberty at
+# three corners (one session a corner), netlist, SPEF and SDC. The 120 MHz
+# revision is the base's (eco_size2), the 125 MHz one the last round's. The
+# SDC files are the same in both, and each folder's core_period.sdc sets the
+# core period that they read (8.333 or 8.0 ns).
 VIEWS_DIR = build/views
-flow-views: $(BACKEND_STAMPS)/views.done
-$(BACKEND_STAMPS)/views.done: $(BACKEND_STAMPS)/eco.done flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
+# $(1) revision, $(2) its results folder, $(3) core period, $(4) stamp
+define views_rule
+$(BACKEND_STAMPS)/views_$(1).done: $(4) flow/views.tcl
+	rm -rf $(VIEWS_DIR)/$(1)
+	mkdir -p $(VIEWS_DIR)/$(1)
 	for corner in slow typ fast; do \
-		VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
-		VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+		CORE_PERIOD=$(3) VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef \
+		VIEWS_CORNER=$$$$corner VIEWS_DIR=$(VIEWS_DIR)/$(1) \
 			openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
-			</dev/null > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+			</dev/null > $(VIEWS_DIR)/$(1)/views_$$$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/oamaru_tdi.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/oamaru_tdi.spef
-	cp constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
-	touch $@
+	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/oamaru_tdi.gds
+	cp $(2)/6_final.spef $(VIEWS_DIR)/$(1)/oamaru_tdi.spef
+	cp constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/$(1)/
+	printf '# Written by flow/backend.mk: the core period of this revision, read by\n# oamaru_tdi_clocks.sdc. Source it before func.sdc or shift.sdc.\nset ::CORE_PERIOD $(3)\n' \
+		> $(VIEWS_DIR)/$(1)/core_period.sdc
+	ls -l $(VIEWS_DIR)/$(1)
+	touch $$@
+endef
+$(eval $(call views_rule,120mhz,$(ECO_RESULTS),8.333,$(BACKEND_STAMPS)/eco_size2.done))
+$(eval $(call views_rule,125mhz,$(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO125_LAST),8.0,$(BACKEND_STAMPS)/$(ECO125_LAST).done))
+flow-views: $(BACKEND_STAMPS)/views_120mhz.done $(BACKEND_STAMPS)/views_125mhz.done
 
 # Keep-out, signal layers and TopMetal2 in the final GDS and DEF
 LAYOUT_RESULTS ?= $(BACKEND_RESULTS)

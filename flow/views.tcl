@@ -28,7 +28,26 @@ set_clock_groups -asynchronous -group core_clk -group apb_clk
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEWS_SPEF)
+# The nominal extraction, its capacitance scaled to the corner's RC as
+# sign-off reads it (maximum RC at slow, minimum at fast), in a copy
+set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+set spef_in [open $::env(VIEWS_SPEF)]
+set spef_copy $::env(VIEWS_DIR)/[file rootname [file tail $::env(VIEWS_SPEF)]]_$corner.spef
+set spef_out [open $spef_copy w]
+set unit_lines 0
+for {set n 0} {$n < 40 && [gets $spef_in line] >= 0} {incr n} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        incr unit_lines
+    }
+    puts $spef_out $line
+}
+fcopy $spef_in $spef_out
+close $spef_in
+close $spef_out
+if {$unit_lines != 1} { error "$::env(VIEWS_SPEF): $unit_lines *C_UNIT lines in its header, expected one" }
+read_spef $spef_copy
+file delete $spef_copy
 
 # Timing model
 write_timing_model -library_name oamaru_tdi_$corner $::env(VIEWS_DIR)/oamaru_tdi_$corner.lib

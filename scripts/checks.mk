@@ -35,8 +35,8 @@ check-scan-test:
 
 # 125 MHz rounds: macro places and the power grid's Metal1, Metal5 and
 # TopMetal1 shapes as at the start (sign-off's [frozen] has no key for them)
-FROZEN_START ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco/6_final.odb
-FROZEN_FINAL ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco125_2/6_final.odb
+FROZEN_START ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco_size2/6_final.odb
+FROZEN_FINAL ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/$(ECO125_LAST)/6_final.odb
 FROZEN_DIR = $(CHECKS_BUILD)/frozen
 frozen_dump = mkdir -p $(FROZEN_DIR) && FROZEN_ODB=$(1) FROZEN_OUT=$(FROZEN_DIR)/$(2).txt $(3) \
 	openroad -exit -no_init scripts/frozen_dump.tcl </dev/null > $(FROZEN_DIR)/$(2).log 2>&1

@@ -25,7 +25,7 @@ gds = "$backend/$round/6_final.gds"
 # compared with the start by the project's own check
 # (make check-eco125-frozen).
 [frozen]
-start = "$backend/eco/6_final.odb"
+start = "$backend/eco_size2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the late change moves the core clock from 8.333 to 8.0 ns on the routed database, with the RTL and the netlist frozen"
 
@@ -115,12 +115,12 @@ names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdat
 reason = "byte address bits of a word-addressed map, and write data bits above the eight that the widest register (NOISE_FLOOR) stores"
 
 # Instances added plus moved over all rounds, as a share of the start's
-# 48,736 placed instances (placed_cells of the fourth sign-off run, commit
-# 6d6f20a, on the start database). The [frozen] figures count from the start,
-# so they cover every round so far.
+# 48,763 placed instances (the base database of variant eco_size2, macros
+# and fill left out, as sign-off's placed_cells counts them). The [frozen]
+# figures count from the start, so they cover every round so far.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_moved) * 100.0 / 48736"
+value = "(cells_added + cells_moved) * 100.0 / 48763"
 max = 3.0
 
 [power]

@@ -9,7 +9,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco"
+backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco_size2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/oamaru_tdi/base/1_2_yosys.v"

@@ -1,19 +1,32 @@
-# One 125 MHz timing ECO round on the routed, filled database
+# Sizing ECO round on the routed, filled database
 #
-# Run through ORFS's 'run' target in the round's own variant (eco125_N),
-# whose results folder holds eco_input.odb, eco_input.sdc and
-# eco_input.spef: the signed-off 120 MHz database and its extraction for
-# the first round, the previous round's final database and extraction for
-# the others. CORE_PERIOD is 8.0 in the environment, so the flow's SDC
-# times the core clock at 125 MHz. Writes 6_1_fill.odb and 6_1_fill.sdc,
-# from which do-6_report and do-gds make the round's final database,
-# parasitics and GDS, and eco125_changes.txt with what the round changed.
+# Run through ORFS's 'run' target in a variant of its own, whose results
+# folder holds eco_input.odb, eco_input.sdc and eco_input.spef: the final
+# database and extraction of the stage before. Used twice:
+#   - eco_size, after the base's ECO round (eco.tcl), at the core period of
+#     the flow's SDC (8.333 ns);
+#   - the 125 MHz rounds (eco125_1, ...), with CORE_PERIOD at 8.0 in the
+#     environment, from the signed-off base database.
+# Writes 6_1_fill.odb and 6_1_fill.sdc, from which do-6_report and do-gds
+# make the final database, parasitics and GDS, and eco_changes.txt with what
+# the round changed.
 #
-# The netlist is frozen: only sizes, buffers and pin swaps change, and no
-# cell of the clock tree is touched (sign-off's [frozen] keeps the clock
-# tree and the logic, signoff/oamaru_tdi_eco125.toml). Cells that the
-# round does not change stay where they are; new and resized cells are
-# legalized around them.
+# The round keeps the netlist's connections wherever it can, so that every
+# change is timed on the parasitics extracted from the routed wires
+# (eco_sizing.tcl): hold delay cells with hold slack to spare on setup paths
+# that miss are made faster, drivers near their load limit and cells on
+# failing setup paths get a larger size. Only a driver that has no larger
+# size gets a buffer. No cell or net of the clock tree is touched. Cells that
+# the round does not change stay where they are; resized cells are
+# legalized around them, and only the nets of changed or moved cells are
+# routed again.
+#
+# Settings (environment):
+#   ECO_SETUP_MARGIN  setup slack to reach at the slow corner, ns
+#   ECO_RELAX_TARGET  hold delay cells are read on paths under this slack, ns
+#   ECO_HOLD_MARGIN   hold slack that must stay through a faster delay cell
+#   ECO_LOAD_FRACTION share of a driver's load limit that its load may use
+#   ECO_MAX_MOVE      farthest that legalization may move a resized cell, um
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
@@ -23,6 +36,11 @@ read_sdc $::env(SDC_SOURCE)
 set_propagated_clock [all_clocks]
 # The nominal extraction, scaled to each corner's RC as sign-off reads it
 read_spef_corners $::env(RESULTS_DIR)/eco_input.spef
+source [file join [file dirname [info script]] eco_sizing.tcl]
+
+foreach setting {ECO_SETUP_MARGIN ECO_RELAX_TARGET ECO_HOLD_MARGIN ECO_LOAD_FRACTION ECO_MAX_MOVE} {
+    if {![info exists ::env($setting)]} { utl::error FLW 896 "ECO: $setting is not set" }
+}
 puts "round period [get_property [get_clocks core_clk] period] ns"
 report_worst_slack -max
 report_worst_slack -min
@@ -76,9 +94,11 @@ utl::info FLW 881 "ECO round: $clock_cells clock tree cells and $clock_nets cloc
 # Fill cells are taken out and put back by the round, so they are left out.
 proc eco_fill {inst} { string match sg13g2_fill_* [[$inst getMaster] getName] }
 set cells_before [dict create]
+set orient_before [dict create]
 foreach inst [$block getInsts] {
     if {[eco_fill $inst]} continue
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set orient_before [$inst getName] [$inst getOrient]
 }
 proc net_pins {net} {
     lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]
@@ -88,32 +108,78 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair
-# Slew and load first, 20% inside the limits as in the flow, then setup
-# with ECO_SETUP_MARGIN to spare and hold 30 ps past zero.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin 0.03
+
+# 1. Hold delay cells on setup paths under the target, where hold allows
+eco_relax_hold_cells $::env(ECO_RELAX_TARGET) $::env(ECO_HOLD_MARGIN) \
+    {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+report_worst_slack -max
+report_worst_slack -min
+
+# 2. Loads inside the fraction of their drivers' limits
+set liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set limits [eco_load_limits $liberty]
+set prefix [file tail $::env(RESULTS_DIR)]
+eco_repair_loads $limits $::env(ECO_LOAD_FRACTION) sg13g2_buf_4 $prefix
+
+# 3. Setup by sizes and pin swaps only
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# 4. Hold, should sizing have taken any below 20 ps
+repair_timing -hold -hold_margin 0.02
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # Only new and resized cells move
-set held {}
+proc eco_legalize {block cells_before} {
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+eco_legalize $block $cells_before
+
+# A resized cell that legalization moved farther than ECO_MAX_MOVE, where
+# the band is full, would take its wires and clock leaf with it (a transfer
+# register went 170 um on trial). It gets its old size, place and
+# orientation back; one that was resized for its load gets a buffer beside
+# it instead.
+set reverted {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-}
-detailed_placement
-foreach inst $held {
+    lassign [dict get $cells_before $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [ord::dbu_to_microns [expr {max(abs($x1 - $x0), abs($y1 - $y0))}]]
+    if {$move <= $::env(ECO_MAX_MOVE)} continue
+    set sta_name [get_full_name [get_cells [$inst getName]]]
+    puts [format "ECO: %s %s -> %s moved %.1f um, put back" $sta_name $master [[$inst getMaster] getName] $move]
+    replace_cell $sta_name $master
+    $inst setLocation $x0 $y0
+    $inst setOrient [dict get $orient_before $name]
     $inst setPlacementStatus PLACED
+    lappend reverted $sta_name
 }
+if {[llength $reverted] > 0} {
+    eco_repair_loads $limits $::env(ECO_LOAD_FRACTION) sg13g2_buf_4 $prefix $reverted
+    eco_legalize $block $cells_before
+}
+utl::info FLW 897 "ECO: [llength $reverted] resized cells put back after legalization."
+report_worst_slack -max
+report_worst_slack -min
 check_placement -verbose
 
 # Wires of every net whose pins changed or moved are routed again
@@ -140,7 +206,13 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "ECO125: $rerouted nets to route again"
+# The repair itself takes the wires off the nets that it changes (the
+# incremental global route follows them), so those are counted too.
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} { incr unrouted }
+}
+puts "ECO: $unrouted nets to route again, $rerouted of them because a cell on them moved or changed after the repair"
 global_route -end_incremental
 
 # Detailed route, antenna diodes, fill and supplies
@@ -161,7 +233,7 @@ check_placement -verbose
 set added 0
 set resized 0
 set moved 0
-set changes [open $::env(REPORTS_DIR)/eco125_changes.txt w]
+set changes [open $::env(REPORTS_DIR)/eco_changes.txt w]
 foreach inst [$block getInsts] {
     if {[eco_fill $inst]} continue
     set name [$inst getName]
@@ -188,7 +260,7 @@ dict for {name before} $cells_before {
     }
 }
 close $changes
-puts "ECO125: $added cells added, $removed removed, $resized resized, $moved moved"
+puts "ECO: $added cells added, $removed removed, $resized resized, $moved moved"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
