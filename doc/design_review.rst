@@ -152,8 +152,9 @@ Layout review
 
 The first full pass was read back against its three sign-off runs and the
 databases behind them, and seven cases came out. Each was settled with a
-run, recorded in runs/; the fourth sign-off run (runs/signoff_fourth.rst)
-gives the state after the fixes.
+run, recorded in runs/. The fifth sign-off run, which passed on the base
+database after its sizing rounds (runs/eco_size.rst), gives the state after
+the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -173,10 +174,13 @@ gives the state after the fixes.
        and each overflowed global routing at a channel mouth, the last with
        the transfer registers seeded in the band between the mouths and the
        capture registers held at their pins (overflow 544). The flow now
-       repairs at sign-off's RC corners and one ECO round takes the rest,
-       which leaves -0.133 ns on 2 endpoints.
-     - runs/placement_channels.rst, runs/signoff_fourth.rst; the open row in
-       signoff/pending
+       repairs at sign-off's RC corners, and the ECO rounds close the rest.
+       The worst path carried five hold delay cells with +0.5 to +0.8 ns of
+       hold slack through them, which two sizing rounds on the routed
+       extraction make faster, together with sizes for setup: +0.242 ns at
+       8.333 ns, and +0.033 ns at 8.0 ns after one more round.
+     - runs/placement_channels.rst, runs/eco_size.rst,
+       runs/eco125_rounds.rst
    * - The flow read -0.270 ns where sign-off read -0.463 ns on the same
        database, so repair and ECO rounds were judged on a kinder figure.
      - high
@@ -198,9 +202,14 @@ gives the state after the fixes.
      - Sign-off's electrical check, fourth run (no slew miss)
    * - Loads on transfer register outputs up to 349.8 fF against 300 fF.
      - medium
-     - Follows the first case. The ECO round repairs 20% inside the limits at
-       the right RC now; 19 pins stay over by up to 23 fF.
-     - The open row in signoff/pending
+     - Follows the first case. ``repair_design`` found them on the routed
+       extraction but did not resize them, and its buffers were judged
+       without wires. The sizing rounds give each driver over 90% of its
+       limit the next size that carries its load, or a buffer beside it
+       where there is no larger size or legalization would move it over
+       100 um. No load is over in either revision.
+     - Sign-off's electrical check of both revisions (runs/eco_size.rst,
+       runs/eco125_rounds.rst)
    * - Clock-pin slew of 405 ps at the typical corner on 16 ingest head
        registers, whose leaf buffer stood in the other channel of the column.
      - medium

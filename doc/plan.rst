@@ -435,3 +435,17 @@ outline, the pins, the macros, the grid and the clock tree structure stay
 frozen, at most 3% of the instances are added or moved over all rounds, each
 round is proved equivalent and signed off, and the I/O budgets stay at 40% and
 50% of the period (3.2 ns and 4.0 ns).
+
+The netlist is frozen with the base database of commit 8ec10e7 (variant
+``eco_size2``, the last of the base's three ECO rounds), which passed
+sign-off at 8.333 ns. The 125 MHz rounds start from that database. They
+change cell sizes, antenna diodes and the places of the cells they change,
+and sign-off's ``[frozen]`` table holds the ports, pins, pin order, outline,
+clock tree and logic to it.
+
+A round sizes cells on the parasitics extracted from the routed wires,
+because every repair that added buffers after routing was judged without
+wires and came out slower once routed (runs/eco_size.rst). Hold delay cells
+that the flow's hold repair put on a path with hold slack to spare are made
+faster first, since each takes about 0.68 ns from the setup path at the
+slow corner.

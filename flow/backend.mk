@@ -201,7 +201,9 @@ $(eval $(call eco_size_round,eco_size2,eco_size,$(ECO_SIZE_SETTINGS)))
 # from the previous round's final database and extraction. The rounds touch
 # no clock tree cell and change no logic; signoff/oamaru_tdi_eco125.toml
 # signs the last one off against the start.
-ECO125_ROUNDS = eco125_1 eco125_2
+# One round met 8.0 ns (runs/eco125_rounds.rst); eco125_2 is the next one,
+# should a change to the start leave misses after it.
+ECO125_ROUNDS = eco125_1
 ECO125_LAST = $(lastword $(ECO125_ROUNDS))
 ECO125_SETTINGS = CORE_PERIOD=8.0 ECO_SETUP_MARGIN=0.08 ECO_RELAX_TARGET=0.25 ECO_HOLD_MARGIN=0.05 ECO_LOAD_FRACTION=0.9 ECO_MAX_MOVE=100
 $(eval $(call eco_size_round,eco125_1,eco_size2,$(ECO125_SETTINGS)))

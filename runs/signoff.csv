@@ -8,11 +8,11 @@ oamaru_tdi,core_area_um2,3.60273e+06
 oamaru_tdi,die_area_um2,3.74432e+06
 oamaru_tdi,excepted_endpoints,3486
 oamaru_tdi,exceptions,14
-oamaru_tdi,hold_slack_ns,0.031798
+oamaru_tdi,hold_slack_ns,0.030749
 oamaru_tdi,max_delays_ns,8
 oamaru_tdi,period_ns,8.333
 oamaru_tdi,power_mw,65.1
-oamaru_tdi,setup_slack_ns,-0.132551
+oamaru_tdi,setup_slack_ns,0.241824
 oamaru_tdi,synth_cells,41592
 oamaru_tdi,timed_endpoints,30596
 oamaru_tdi,wire_length_um,2.83928e+06

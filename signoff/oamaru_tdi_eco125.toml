@@ -11,7 +11,7 @@ design = "design_eco125.json"
 patience = 4
 
 [vars]
-round = "eco125_2"
+round = "eco125_1"
 backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi"
 
 [files]
