@@ -222,8 +222,10 @@ the fixes.
        what they must recover.
      - medium
      - Measured by sign-off itself on each base database
-       (signoff/oamaru_tdi_margin8.toml, ``make signoff-margin8``).
-     - runs/signoff_fourth.rst
+       (signoff/oamaru_tdi_margin8.toml, ``make signoff-margin8``): -0.466
+       ns on the fourth run's base, -0.091 ns on the signed-off one, which
+       one sizing round took to +0.033 ns.
+     - runs/signoff_fourth.rst, runs/eco_size.rst, runs/eco125_rounds.rst
    * - The ECO script's antenna loop ran two more detailed routes after a
        repair that found nothing.
      - low

@@ -241,3 +241,30 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - 0 router violations; DRC not run
      - 2.080
      - signoff_fourth.rst
+   * - First sizing round on the fourth run's database (``eco_size``, 8ec10e7)
+     - GDS after two ECO rounds
+     - +0.100 (flow); +0.053 (signoff, input path); -0.233 at 8.0 ns (flow)
+     - 0.000
+     - +0.074 (fast +0.031) (flow)
+     - 0
+     - 0 router violations; DRC and LVS clean (signoff); one load over
+     - 2.080
+     - eco_size.rst
+   * - Second sizing round (``eco_size2``, 8ec10e7), fifth sign-off run with the release bars
+     - GDS after three ECO rounds
+     - +0.242 (flow and signoff alike); -0.091 at 8.0 ns (flow)
+     - 0.000
+     - +0.031 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS clean; SIGNOFF PASS
+     - 2.080
+     - eco_size.rst
+   * - 125 MHz round 1 (``eco125_1``, 8ec10e7), at 8.0 ns
+     - GDS after one sizing round on the base
+     - +0.033 at 8.0 ns (flow and signoff alike)
+     - 0.000
+     - +0.031 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS clean; SIGNOFF PASS
+     - 2.080
+     - eco125_rounds.rst

@@ -16,3 +16,21 @@ oamaru_tdi,setup_slack_ns,0.241824
 oamaru_tdi,synth_cells,41592
 oamaru_tdi,timed_endpoints,30596
 oamaru_tdi,wire_length_um,2.83928e+06
+oamaru_tdi_eco125,bench_first_estimate_latency,38
+oamaru_tdi_eco125,bench_group_cycles_per_gate,6
+oamaru_tdi_eco125,bench_paced_stall_cycles,0
+oamaru_tdi_eco125,bench_sustained_cycles_per_gate,6.094
+oamaru_tdi_eco125,cell_area_um2,878981
+oamaru_tdi_eco125,core_area_um2,3.60273e+06
+oamaru_tdi_eco125,die_area_um2,3.74432e+06
+oamaru_tdi_eco125,eco_changed_pct,0.00410147
+oamaru_tdi_eco125,excepted_endpoints,3486
+oamaru_tdi_eco125,exceptions,14
+oamaru_tdi_eco125,hold_slack_ns,0.031459
+oamaru_tdi_eco125,max_delays_ns,8
+oamaru_tdi_eco125,period_ns,8
+oamaru_tdi_eco125,power_mw,67.6699
+oamaru_tdi_eco125,setup_slack_ns,0.032633
+oamaru_tdi_eco125,synth_cells,41592
+oamaru_tdi_eco125,timed_endpoints,30596
+oamaru_tdi_eco125,wire_length_um,2.84293e+06
