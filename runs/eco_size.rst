@@ -81,10 +81,12 @@ Trials on the way, recorded so that they are not repeated:
   lost its supply pins (PSM-0069 in the final report). The orientation is
   now restored too.
 
-The first run of this round (before the guard, which put nothing back at
-100 um, so its result is the same) was timed by a whole sign-off run
-(``signoff run signoff/oamaru_tdi.toml -j 7 --out
-build/signoff/oamaru_tdi_eco_size``, commit of this record's parent):
+The first run of this round was timed by a whole sign-off run (``signoff
+run signoff/oamaru_tdi.toml -j 7 --out build/signoff/oamaru_tdi_eco_size``).
+Its script differed from the one committed in 8ec10e7 only in the guard, the
+restored orientation, the names of new buffers and the count of rerouted
+nets in the log. The guard put nothing back at 100 um, and the committed
+round gave the same changes and the same flow figures. The sign-off run read:
 
 - setup +0.053 ns at 8.333 ns (iq_tx[0] to u_ingest.error_event), hold
   +0.031 ns (fast corner), both modes, all corners;
@@ -95,8 +97,6 @@ build/signoff/oamaru_tdi_eco_size``, commit of this record's parent):
 
 Round ``eco_size2`` (base, 8.333 ns)
 ------------------------------------
-
-The same settings on the first round's extraction.
 
 The same settings on the first round's extraction. It made 5 more hold
 delay cells faster (paths between +0.17 and +0.20 ns) and resized 6

@@ -5,9 +5,10 @@ back end. It takes beamformed IQ for four receive lines per transmit, turns
 four transmits of each line group around in eight 512x64 SRAMs, correlates
 each gate over the ensemble, averages the sums over five gates and three
 lines, and sends an 8-bit velocity and an 8-bit power per line and gate to the
-scan converter. It is one flat level, `oamaru_tdi`, on IHP SG13G2, closed at
-120 MHz and to be taken to 125 MHz by timing ECO rounds on the routed
-database.
+scan converter. It is one flat level, `oamaru_tdi`, on IHP SG13G2, signed
+off at 120 MHz and taken to 125 MHz by a timing ECO round on the routed
+database. The picture shows the placement that both revisions share (the
+ECO rounds only resize and legalize a few cells).
 
 ![Placement of oamaru_tdi](runs/placement.png)
 
@@ -15,50 +16,63 @@ database.
 
 Figures come from the runs named in the last column (records in runs/), on
 the commits given there. The slow corner is 1.08 V and 125 C. The RTL is
-frozen at commit df4b544, and the outline is fixed from its netlist. Nothing
-is signed off: the fourth whole `signoff run` (runs/signoff_fourth.rst,
-`make signoff` on commit 6d6f20a) ended SIGNOFF OPEN, with setup and load
-misses that signoff/pending lists.
+frozen at commit df4b544, and the outline is fixed from its netlist.
+Both revisions are signed off: the base database passed `signoff run
+signoff/oamaru_tdi.toml --release` (SIGNOFF PASS, runs/eco_size.rst), and
+the 125 MHz round passed `signoff run signoff/oamaru_tdi_eco125.toml
+--release` (SIGNOFF PASS, runs/eco125_rounds.rst), both on databases built
+from commit 8ec10e7. Release 1.0 is marked in the Status section.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup at the slow corner | 8.333 ns (120 MHz), slack >= 0 | -0.133 ns (2 endpoints, 0.146 ns in all, lane 1 word select routed round the east macro column) | fourth sign-off run, 6d6f20a |
-| Core clock after the timing ECO | 8.0 ns (125 MHz) | -0.466 ns on the base at 8.0 ns (17 endpoints; -0.796 ns on the third run's base); the first 125 MHz round read -0.732 ns (9 endpoints) and is not signed off | `make signoff-margin8`, 6d6f20a; runs/eco125_rounds.rst, a64e5b9 |
-| APB clock | 20 ns, asynchronous | met in both modes | fourth sign-off run, 6d6f20a |
-| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.032 ns (fast corner) | fourth sign-off run, 6d6f20a |
-| Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | bench `test=workload`, c77c040 |
-| Sustained rate | recorded | 6.094 cycles per gate (8.312 with the fixed layout of 64e64d6) | bench `test=workload`, c77c040 |
-| Source at one beat every three cycles | never held back | 0 stall cycles (2,031 with the fixed layout) | bench `test=paced_source`, c77c040 |
-| First-estimate latency | at most 40 cycles | 38 | bench `test=workload`, c77c040 |
-| Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | floorplan check, 565a51f |
-| Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | floorplan check, 565a51f; `die_area_um2` goal in the fourth sign-off run |
-| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | layout check, fourth sign-off run, 6d6f20a |
-| Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | floorplan check, 565a51f |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | layout check, fourth sign-off run, 6d6f20a |
-| Antenna | no violation | none | fourth sign-off run, 6d6f20a |
-| Slew, load and fanout limits | Liberty's | slew and fanout met; 19 pins over in load at the slow corner (worst 323.2 fF against 300 fF) | fourth sign-off run, 6d6f20a |
-| Clock-pin slew | 150 ps at the typical corner | met on all 6,463 register clock pins | fourth sign-off run, 6d6f20a |
-| Power | recorded | 65.1 mW at the typical corner, workload run | fourth sign-off run, 6d6f20a |
-| Static IR drop | 3% per rail | 0.105% VDD, 0.113% VSS, fed over the block's TopMetal1 pins | fourth sign-off run, 6d6f20a |
-| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | fourth sign-off run, 6d6f20a |
-| Bench coverage | 90% of lines and branches | 100% and 100% | fourth sign-off run, 6d6f20a |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | fourth sign-off run, 6d6f20a |
+| Target | Specification | 120 MHz base | 125 MHz revision | Run, commit |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner | 8.333 ns (120 MHz), then 8.0 ns (125 MHz), slack >= 0 | +0.242 ns at 8.333 ns; -0.091 ns at 8.0 ns (7 endpoints, 0.272 ns in all, `make signoff-margin8`) | +0.033 ns at 8.0 ns | base: sign-off of variant `eco_size2`, 8ec10e7; 125 MHz: sign-off of round `eco125_1`, 8ec10e7 |
+| Changed instances in the 125 MHz rounds | at most 3% added or moved | n/a | 0 added, 2 moved (0.0041% of 48,763), 32 resized, 170 nets routed again | sign-off `[frozen]` and goal, round `eco125_1` |
+| APB clock | 20 ns, asynchronous | met in both modes | met in both modes | sign-off runs above |
+| Hold, every mode and corner | slack >= 0, 50 ps uncertainty | +0.031 ns (fast corner) | +0.031 ns (fast corner) | sign-off runs above |
+| Estimate delivery while a group is read | at most 6.0 cycles per gate | 6.0 | same RTL | bench `test=workload`, c77c040 |
+| Sustained rate | recorded | 6.094 cycles per gate (8.312 with the fixed layout of 64e64d6) | same RTL | bench `test=workload`, c77c040 |
+| Source at one beat every three cycles | never held back | 0 stall cycles (2,031 with the fixed layout) | same RTL | bench `test=paced_source`, c77c040 |
+| First-estimate latency | at most 40 cycles | 38 | same RTL | bench `test=workload`, c77c040 |
+| Size | about 31,000 cells | 33,743 at `LANES` = 2 (+8.8%) | same netlist | floorplan check, 565a51f |
+| Outline | 1.5:1 at 53% utilization | die 2,369.76 x 1,580.04 um (3.744 mm2), core 1.49996:1 at 53.1% | same outline | floorplan check, 565a51f; `die_area_um2` goal in the sign-off runs |
+| Keep-out | 150 x 150 um south-east, no cells, no Metal1-4 | 0 cells, no Metal1-4 shapes in the GDS | the same | layout check on both databases, 8ec10e7 |
+| Pin edges | IQ west, estimates east, APB and scan north | 0 misplaced | pins kept (`[frozen]`) | floorplan check, 565a51f |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | held in the GDS and DEF, nothing on TopMetal2 | the same | layout check on both databases, 8ec10e7 |
+| Antenna | no violation | none | none | sign-off runs above |
+| Slew, load and fanout limits | Liberty's | met | met | sign-off runs above |
+| Clock-pin slew | 150 ps at the typical corner | met | met | sign-off runs above |
+| Power | recorded | 65.09 mW at the typical corner, workload run | 67.67 mW | sign-off runs above |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.113% VSS, fed over the block's TopMetal1 pins | 0.109% VDD, 0.117% VSS | sign-off runs above |
+| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | clean (862 KLayout rules) | sign-off runs above |
+| Bench coverage | 90% of lines and branches | 100% and 100% | same RTL | sign-off runs above |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | same RTL | sign-off runs above |
 
-The flow's own timing now agrees with sign-off's on the same database: both
-read -0.133 ns after the ECO round (runs/correlation.rst gives the cause of
-the earlier 0.19 ns gap).
+The flow's own timing agrees with sign-off's on register paths
+(runs/correlation.rst). On port paths it can read up to about 0.05 ns
+kinder, because the port budgets count from the registers' mean clock
+arrival, which the flow works out with both corners loaded
+(runs/eco_size.rst).
 
 ## Status
 
-The block is one flat level, so its timing is flat timing. Four whole
-`signoff run`s of the routed design are recorded: the first on a clean
-checkout of 04d0b73, the second and third on da1b6ee and 0394f1a
-(runs/signoff_first.rst to runs/signoff_third.rst), and the fourth on
-6d6f20a, after the flow was run again from the floorplan with the RC
-corners of sign-off, the new SRAM input buffers and clock leaf split, and
-one ECO round (runs/signoff_fourth.rst). Its verdict was SIGNOFF OPEN:
-every check passed but electrical and slack, whose misses stand in
-signoff/pending with their figures. runs/signoff.csv holds the run's figures.
+The block is one flat level, so its timing is flat timing. The base flow
+ends in three timing ECO rounds on the routed database: `eco`
+(`flow/eco.tcl`, repair on the flow's extraction) and two sizing rounds,
+`eco_size` and `eco_size2` (`flow/eco_size.tcl`), which make hold delay
+cells with hold slack to spare faster and size drivers and setup paths on
+the routed extraction (runs/eco_size.rst). The 125 MHz revision is one more
+sizing round at 8.0 ns, `eco125_1` (runs/eco125_rounds.rst).
+
+The netlist of the base database (variant `eco_size2`, built from commit
+8ec10e7) is frozen: the 125 MHz revision changes only cell sizes, antenna
+diodes and places, as sign-off's `[frozen]` table checks against it.
+
+Release 1.0 is the commit that adds this line (tag `v1.0`). The two
+signed-off databases were built from the flow of commit 8ec10e7, and later
+commits changed only the list of 125 MHz rounds (one, `eco125_1`), the
+125 MHz configuration's round name, and documents, so `make`
+rebuilds the same databases. The release runs of both configurations passed
+on them.
 
 Closed:
 - the interface specification, the design plan, the review tables and the
@@ -66,43 +80,39 @@ Closed:
 - the reference model, the vectors and the self-checking testbench, which
   passes all twelve runs (among them `lost_transmit_0`, two ensembles
   without a transmit 0 between them), with 100% line and branch coverage;
-- the full-size RTL at `LANES` = 2, frozen at commit df4b544;
+- the full-size RTL at `LANES` = 2, frozen at commit df4b544, and the
+  netlist, frozen with the base database (doc/plan.rst, Late change to
+  125 MHz);
 - the outline fixed from the frozen netlist, the floorplan, placement, clock
   trees, global routing without overflow, detailed routing, fill and the GDS;
 - timing in the flow at sign-off's RC corners (`flow/layer_rc.tcl`), with
   the functional mode's figure beside the flow SDC's in every stage report;
-- SRAM address slew and clock-pin slew, both met in the fourth run;
-- one scripted timing ECO round on the routed database (`make flow-eco`),
-  with antenna repair, and the hand-off views (`make flow-views`: GDS, LEF,
-  Liberty at the slow, typical and fast corners, each written in a session
-  of its own, netlist, SPEF and SDC);
-- from `signoff`: every check but slack and electrical, among them
-  equivalence, RTL match, gate-level simulation, crossings, clocks, DRC, LVS,
-  antennas, IR drop, power and the outline goal;
-- the project's own checks: floorplan, size and scan targets, the four-state
-  reset simulation, the scan shift through all eight chains and the layout
-  check, each seen to fail on a planted fault.
+- the 120 MHz base: every sign-off check passes with the release bars, and
+  signoff/pending is empty;
+- the 125 MHz revision: one round, signed off with the same locked limits,
+  `[frozen]` on ports, pins, pin order, outline, clock tree and logic, the
+  equivalence with the frozen RTL, and 0.0041% of the instances added or
+  moved (runs/eco125_rounds.rst, runs/eco125_rounds.csv);
+- the hand-off views of both revisions (`make flow-views`) and the notes
+  for the chip's top (doc/integration.rst);
+- the project's own checks on both final databases: the four-state reset
+  simulation, the scan shift through all eight chains, the layout check
+  (keep-out, layers, TopMetal2) and the macro and grid comparison of the
+  125 MHz round with its start, each seen to fail on planted faults.
 
-Open (signoff/pending gives each figure):
-- setup at 8.333 ns: -0.133 ns on 2 endpoints, lane 1's previous-word
-  select to its previous_q registers. Global placement puts word-select logic
-  into the east column's pin channels, so its nets go round the column, and
-  hold delay cells sit on the same paths. Four placement changes of the
-  transfer path each overflowed global routing
-  (runs/placement_channels.rst), and a second ECO round made setup worse
-  (-0.394 ns), so the class stays open with its best figure;
-- 19 load misses at the slow corner on the same nets, worst 323.2 fF
-  against 300 fF;
-- the netlist is not declared frozen, since the base has not passed;
-- the 125 MHz rounds: the round script (`flow/eco125.tcl`, `make
-  flow-eco125`), the configuration (`signoff/oamaru_tdi_eco125.toml`), the
-  check of macro places and grid shapes (`make check-eco125-frozen`, seen to
-  fail on a moved macro and a cut strap) and the round record script
-  (`scripts/eco125_record.py`) are written. One round ran on this base
-  (runs/eco125_rounds.rst): it kept the clock tree, logic, pins, macros and
-  grid as they were (3 cells added, 20 moved, 0.047% of the start) but took
-  setup at 8.0 ns from -0.466 to -0.732 ns, and no whole sign-off run of it
-  was made.
+Open, and weaknesses found on the way:
+- The layout still puts lane word-select logic and transfer registers in
+  the pin channels of the macro columns, so some nets run round a column
+  (runs/placement_channels.rst). The ECO rounds close timing and loads
+  around this, and the 125 MHz revision has +0.033 ns of setup at the slow
+  corner, so a later change to either revision has little room.
+- The flow SDC leaves scan_en free, so the flow's repairs also work on scan
+  paths that sign-off's functional mode does not time at the core period.
+- `constraints/oamaru_tdi_ports.sdc` sources the sign-off command's
+  `sdc.tcl` for the registers' mean clock arrival, so a top that reads the
+  block's SDC needs that file (doc/integration.rst).
+- Mutants 6, 16, 21, 90 and 99 survive, each with the test that was tried
+  and why it cannot kill them (runs/mutants.rst).
 
 ## Building and testing
 
@@ -120,13 +130,18 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), one timing ECO round on the routed database (`make flow-eco`, variant `eco`) and the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
-| `make signoff` | the flow and the ECO round, then `signoff run signoff/oamaru_tdi.toml --record`, the project's checks on the final database and `make signoff-margin8` |
+| `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), the base's timing ECO rounds on the routed database (`make flow-eco`: variants `eco`, `eco_size`, `eco_size2`), the 125 MHz round (`make flow-eco125`) and the hand-off views of both revisions in `build/views/120mhz/` and `build/views/125mhz/` (GDS, LEF, Liberty at three corners, each written in a session of its own, netlist, SPEF, SDC) |
+| `make signoff` | both revisions, then `signoff run signoff/oamaru_tdi.toml --record`, a whole `signoff run signoff/oamaru_tdi_eco125.toml` of each 125 MHz round with `runs/eco125_rounds.csv` written from their reports (`scripts/eco125_record.py`), the project's checks on both final databases, `make check-eco125-frozen` and `make signoff-margin8` |
 | `make signoff-margin8` | `signoff run signoff/oamaru_tdi_margin8.toml --only slack`: sign-off's setup of the base database with the core clock at 8.0 ns |
-| `make flow-eco125` | the 125 MHz timing ECO rounds on the base database (variants `eco125_1` and `eco125_2`, `flow/eco125.tcl`), signed off by `signoff/oamaru_tdi_eco125.toml` |
+| `make flow-eco125` | the 125 MHz timing ECO round on the base database (variant `eco125_1`, `flow/eco_size.tcl` at 8.0 ns), signed off by `signoff/oamaru_tdi_eco125.toml` |
 | `make check-eco125-frozen` | macro places and the grid's Metal1, Metal5 and TopMetal1 shapes of the last 125 MHz round against the base (`check-eco125-frozen-test` plants a moved macro and a cut strap) |
 | `make model` | the Murphi models of the corner-turn protocol (rumur, a few minutes, outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
+
+The release runs are `signoff run signoff/oamaru_tdi.toml --release` and
+`signoff run signoff/oamaru_tdi_eco125.toml --release`, each after a
+`--record` run of its configuration, since a release compares its figures
+with runs/signoff.csv.
 
 The project needs the installed tools of the machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
