@@ -43,7 +43,7 @@ from commit 8ec10e7. Release 1.0 is marked in the Status section.
 | Clock-pin slew | 150 ps at the typical corner | met | met | sign-off runs above |
 | Power | recorded | 65.09 mW at the typical corner, workload run | 67.67 mW | sign-off runs above |
 | Static IR drop | 3% per rail | 0.105% VDD, 0.113% VSS, fed over the block's TopMetal1 pins | 0.109% VDD, 0.117% VSS | sign-off runs above |
-| DRC and LVS | clean | clean (the kit's decks, SRAMs as black boxes, density not checked) | clean (862 KLayout rules) | sign-off runs above |
+| DRC and LVS | clean | clean (590 KLayout rules in the release run, 862 in the run of `eco_size`) | clean (862 rules, and 590 in the release run) | sign-off runs above |
 | Bench coverage | 90% of lines and branches | 100% and 100% | same RTL | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | same RTL | sign-off runs above |
 
@@ -73,6 +73,12 @@ commits changed only the list of 125 MHz rounds (one, `eco125_1`), the
 125 MHz configuration's round name, and documents, so `make`
 rebuilds the same databases. The release runs of both configurations passed
 on them.
+
+`make signoff` was not run as one command for these figures. Its parts were
+run one at a time on the same databases: `make flow-eco` and `make
+flow-eco125`, the sign-off runs named above, `scripts/eco125_record.py`,
+the project's own checks on both databases, `make check-eco125-frozen` with
+its test, `make signoff-margin8` and `make flow-views`.
 
 Closed:
 - the interface specification, the design plan, the review tables and the
