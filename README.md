@@ -67,11 +67,11 @@ The netlist of the base database (variant `eco_size2`, built from commit
 8ec10e7) is frozen: the 125 MHz revision changes only cell sizes, antenna
 diodes and places, as sign-off's `[frozen]` table checks against it.
 
-Release 1.0 is the commit that adds this line (tag `v1.0`). The two
-signed-off databases were built from the flow of commit 8ec10e7, and later
-commits changed only the list of 125 MHz rounds (one, `eco125_1`), the
-125 MHz configuration's round name, and documents, so `make`
-rebuilds the same databases. The release runs of both configurations passed
+Release 1.0 is the commit tagged `v1.0`, the last one whose message
+begins "Release 1.0". The two signed-off databases were built from the flow
+of commit 8ec10e7, and later commits changed only the list of 125 MHz
+rounds (one, `eco125_1`), the 125 MHz configuration's round name and
+documents, so `make` rebuilds the same databases. The release runs of both configurations passed
 on them.
 
 `make signoff` was not run as one command for these figures. Its parts were
