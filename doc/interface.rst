@@ -351,9 +351,17 @@ For example A0 = 8,211,804 and c = 15 give e = 22, f = 30, v = 1408 + 61 - 250
 = 1219 and a power code of 152. The code follows 8 log2(A0 / c) to within one
 code.
 
-Blanking. Where the power code is below ``NOISE_FLOOR``, both codes of that
-line are 0. The four lines of one beat are always blanked against the same
-``NOISE_FLOOR`` value.
+Blanking. Where the power code is below ``NOISE_FLOOR``, the velocity code of
+that line is 0. Its power code is 0 as well while ``CTRL.KEEP_POWER`` is 0,
+and is sent unchanged while ``KEEP_POWER`` is 1, so that the scan converter
+can still draw the tissue under the floor (release 1.1; in release 1.0 both
+codes are 0). The four lines of one beat are always blanked against the same
+``NOISE_FLOOR`` and ``KEEP_POWER`` values.
+
+For example, with ``NOISE_FLOOR`` = 100 a line with a power code of 73 and a
+velocity code of 12 leaves as velocity 0 and power 0 while ``KEEP_POWER`` is
+0, and as velocity 0 and power 73 while it is 1. A line with a power code of
+100 or more leaves unchanged in both cases.
 
 Registers
 ---------
@@ -383,7 +391,8 @@ cycle, and ``apb_rdata`` is only defined in the access phase of a read.
      - ``CTRL``
      - RW
      - 0x00000001
-     - Bit 0 ``ENABLE``: accept IQ beats
+     - Bit 0 ``ENABLE``: accept IQ beats. Bit 1 ``KEEP_POWER`` (release
+       1.1): send the power code of a blanked line unchanged
    * - 0x008
      - ``NOISE_FLOOR``
      - RW
@@ -442,6 +451,12 @@ the write's access phase use the old value. Beats handed over more than 1 us
 after it, with ``est_ready`` held high since the write, use the new value.
 Between the two either value can appear, but once a beat shows the new value
 no later beat shows the old one.
+
+A write of ``CTRL.KEEP_POWER`` (release 1.1) follows the same rules as a
+``NOISE_FLOOR`` write. The bit travels in the same word, so a write that
+changes ``NOISE_FLOOR`` and a later write of ``KEEP_POWER`` never reach the
+core in the opposite order, and all four lines of a beat use one value of
+the bit.
 
 Resets
 ------

@@ -134,6 +134,9 @@ $(BACKEND_STAMPS)/final.done: $(BACKEND_STAMPS)/final.sha $(BACKEND_STAMPS)/rout
 # on a transfer register's net was judged without wires, and its net was
 # routed round a macro column (runs/signoff_fourth.rst).
 ECO_VARIANTS = eco eco_size eco_size2
+# Only the databases that are signed off or handed off get a GDS; nothing
+# reads the GDS of an intermediate round (eco, eco_size).
+GDS_VARIANTS = eco_size2 $(ECO125_ROUNDS)
 ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco_size2
 ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/eco_size2
 BACKEND_HASH_eco := $(call backend_hash,$(BACKEND_SETTINGS) flow/eco.tcl)
@@ -154,7 +157,7 @@ $(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.do
 	cp $(BACKEND_RESULTS)/6_final.spef $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco/eco_input.spef
 	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
 	$(call eco_route_check,eco)
-	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report
 	$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=eco
 	touch $@
 
@@ -176,7 +179,7 @@ $(BACKEND_STAMPS)/$(1).done: $(BACKEND_STAMPS)/$(1).sha $(BACKEND_STAMPS)/$(2).d
 	$(3) $$(BACKEND_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(abspath flow/eco_size.tcl) RUN_LOG_NAME_STEM=eco run
 	$$(call eco_route_check,$(1))
 	grep '^ECO\|^round period\|class \|FLW-089' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)/eco.log
-	$$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	$$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report $$(if $$(filter $(1),$$(GDS_VARIANTS)),do-gds)
 	$$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=$(1)
 	touch $$@
 endef
@@ -210,35 +213,6 @@ $(eval $(call eco_size_round,eco125_1,eco_size2,$(ECO125_SETTINGS)))
 $(eval $(call eco_size_round,eco125_2,eco125_1,$(ECO125_SETTINGS)))
 
 flow-eco125: $(BACKEND_STAMPS)/$(ECO125_LAST).done
-
-# Hand-off views of each revision's final database: GDS, LEF, Liberty at
-# three corners (one session a corner), netlist, SPEF and SDC. The 120 MHz
-# revision is the base's (eco_size2), the 125 MHz one the last round's. The
-# SDC files are the same in both, and each folder's core_period.sdc sets the
-# core period that they read (8.333 or 8.0 ns).
-VIEWS_DIR = build/views
-# $(1) revision, $(2) its results folder, $(3) core period, $(4) stamp
-define views_rule
-$(BACKEND_STAMPS)/views_$(1).done: $(4) flow/views.tcl
-	rm -rf $(VIEWS_DIR)/$(1)
-	mkdir -p $(VIEWS_DIR)/$(1)
-	for corner in slow typ fast; do \
-		CORE_PERIOD=$(3) VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef \
-		VIEWS_CORNER=$$$$corner VIEWS_DIR=$(VIEWS_DIR)/$(1) \
-			openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
-			</dev/null > $(VIEWS_DIR)/$(1)/views_$$$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$(1)/views_$$$$corner.log; exit 1; }; \
-	done
-	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/oamaru_tdi.gds
-	cp $(2)/6_final.spef $(VIEWS_DIR)/$(1)/oamaru_tdi.spef
-	cp constraints/oamaru_tdi_clocks.sdc constraints/oamaru_tdi_ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/$(1)/
-	printf '# Written by flow/backend.mk: the core period of this revision, read by\n# oamaru_tdi_clocks.sdc. Source it before func.sdc or shift.sdc.\nset ::CORE_PERIOD $(3)\n' \
-		> $(VIEWS_DIR)/$(1)/core_period.sdc
-	ls -l $(VIEWS_DIR)/$(1)
-	touch $$@
-endef
-$(eval $(call views_rule,120mhz,$(ECO_RESULTS),8.333,$(BACKEND_STAMPS)/eco_size2.done))
-$(eval $(call views_rule,125mhz,$(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO125_LAST),8.0,$(BACKEND_STAMPS)/$(ECO125_LAST).done))
-flow-views: $(BACKEND_STAMPS)/views_120mhz.done $(BACKEND_STAMPS)/views_125mhz.done
 
 # Keep-out, signal layers and TopMetal2 in the final GDS and DEF
 LAYOUT_RESULTS ?= $(BACKEND_RESULTS)

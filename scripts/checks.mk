@@ -33,22 +33,33 @@ check-scan-test:
 	! SCAN_BREAK=cut scripts/check_scan.sh $(SCAN_ODB) $(CHECKS_BUILD)/scan_cut
 	grep -q '^SCAN FAIL chain 3 ' $(CHECKS_BUILD)/scan_cut/scan.log
 
-# 125 MHz rounds: macro places and the power grid's Metal1, Metal5 and
-# TopMetal1 shapes as at the start (sign-off's [frozen] has no key for them)
-FROZEN_START ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/eco_size2/6_final.odb
-FROZEN_FINAL ?= build/flow_backend/results/ihp-sg13g2/oamaru_tdi/$(ECO125_LAST)/6_final.odb
+# ECO rounds: macro places, the power grid's Metal1, Metal5 and TopMetal1
+# shapes and the clock tree's cells as at the start (sign-off's [frozen] has
+# no key for the first two)
+BACKEND_VARIANTS_DIR = build/flow_backend/results/ihp-sg13g2/oamaru_tdi
+FROZEN_START ?= $(BACKEND_VARIANTS_DIR)/eco_size2/6_final.odb
+FROZEN_FINAL ?= $(BACKEND_VARIANTS_DIR)/$(ECO125_LAST)/6_final.odb
 FROZEN_DIR = $(CHECKS_BUILD)/frozen
 frozen_dump = mkdir -p $(FROZEN_DIR) && FROZEN_ODB=$(1) FROZEN_OUT=$(FROZEN_DIR)/$(2).txt $(3) \
 	openroad -exit -no_init scripts/frozen_dump.tcl </dev/null > $(FROZEN_DIR)/$(2).log 2>&1
+# $(1) label, $(2) start database, $(3) final database
+define frozen_check
+	$(call frozen_dump,$(2),$(1)_start,)
+	$(call frozen_dump,$(3),$(1)_final,)
+	$(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/$(1)_start.txt $(FROZEN_DIR)/$(1)_final.txt
+endef
 
-.PHONY: check-eco125-frozen check-eco125-frozen-test
+.PHONY: check-eco125-frozen check-eco125-frozen-test check-keep-power-frozen
 check-eco125-frozen:
-	$(call frozen_dump,$(FROZEN_START),start,)
-	$(call frozen_dump,$(FROZEN_FINAL),final,)
-	$(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/start.txt $(FROZEN_DIR)/final.txt
+	$(call frozen_check,eco125,$(FROZEN_START),$(FROZEN_FINAL))
 
-# The same check must fail on a macro moved 4.8 um and on a
-# Metal5 strap cut in two.
+# Release 1.1 on both revisions, each against its own 1.0 database
+check-keep-power-frozen:
+	$(call frozen_check,keep_power,$(BACKEND_VARIANTS_DIR)/eco_size2/6_final.odb,$(BACKEND_VARIANTS_DIR)/$(KEEP_POWER_LAST)/6_final.odb)
+	$(call frozen_check,keep_power125,$(BACKEND_VARIANTS_DIR)/$(ECO125_LAST)/6_final.odb,$(BACKEND_VARIANTS_DIR)/$(KEEP_POWER125_LAST)/6_final.odb)
+
+# The same check must fail on a macro moved 4.8 um, on a Metal5 strap cut
+# in two and on a clock buffer given the next size.
 check-eco125-frozen-test:
 	$(call frozen_dump,$(FROZEN_START),start,)
 	$(call frozen_dump,$(FROZEN_FINAL),broken_macro,FROZEN_BREAK=macro)
@@ -59,3 +70,7 @@ check-eco125-frozen-test:
 	! $(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/start.txt $(FROZEN_DIR)/broken_strap.txt \
 		> $(FROZEN_DIR)/broken_strap.result
 	grep -q '^FAIL shape new: shape VDD Metal5 ' $(FROZEN_DIR)/broken_strap.result
+	$(call frozen_dump,$(FROZEN_FINAL),broken_clock,FROZEN_BREAK=clock)
+	! $(or $(PYTHON_EXE),python3) scripts/check_frozen.py $(FROZEN_DIR)/start.txt $(FROZEN_DIR)/broken_clock.txt \
+		> $(FROZEN_DIR)/broken_clock.result
+	grep -q '^FAIL clock cell new: clock ' $(FROZEN_DIR)/broken_clock.result

@@ -1,11 +1,14 @@
-# Macro places and power grid shapes of one database, for check_frozen.py
+# Macro places, power grid shapes and clock tree cells of one database, for
+# check_frozen.py
 #
 # Run in openroad with FROZEN_ODB and FROZEN_OUT. Writes one line per macro
-# (name, master, origin, orientation, status) and one per special wire shape
-# on Metal1, Metal5 and TopMetal1 (net, layer, box, shape type), sorted.
-# FROZEN_BREAK plants a fault in the database as read, for the check's own
-# test: "macro" moves the first macro 4.8 um east, "strap" cuts the first
-# Metal5 strap of VDD in two.
+# (name, master, origin, orientation, status), one per special wire shape
+# on Metal1, Metal5 and TopMetal1 (net, layer, box, shape type) and one per
+# clock tree cell (the driver of a net typed CLOCK: name, master, origin,
+# orientation, input and output nets), sorted. FROZEN_BREAK plants a fault
+# in the database as read, for the check's own test: "macro" moves the
+# first macro 4.8 um east, "strap" cuts the first Metal5 strap of VDD in
+# two, "clock" gives the first clock buffer the next size.
 
 read_db $::env(FROZEN_ODB)
 set block [ord::get_db_block]
@@ -51,6 +54,24 @@ if {$break eq "macro"} {
         }
     }
     if {!$done} { error "no Metal5 strap of VDD to cut" }
+} elseif {$break eq "clock"} {
+    set done 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $done} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} continue
+            set bigger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+            if {$bigger eq "NULL"} continue
+            $inst swapMaster $bigger
+            puts stderr "planted: clock buffer [$inst getName] $master -> [$bigger getName]"
+            set done 1
+            break
+        }
+    }
+    if {!$done} { error "no clock buffer to resize" }
 } elseif {$break ne ""} {
     error "unknown FROZEN_BREAK $break"
 }
@@ -74,7 +95,23 @@ foreach net [$block getNets] {
         }
     }
 }
+set clock_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [[$pin getNet] getName] }
+        }
+        lappend lines [list clock [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+                           [join [lsort $inputs] ,] [$net getName]]
+        incr clock_cells
+    }
+}
 set out [open $::env(FROZEN_OUT) w]
 foreach line [lsort $lines] { puts $out [join $line " "] }
 close $out
-puts "frozen_dump: [llength $lines] lines, $shapes grid shapes on $layers"
+puts "frozen_dump: [llength $lines] lines, $shapes grid shapes on $layers, $clock_cells clock tree cells"

@@ -1,0 +1,93 @@
+# Release 1.1: CTRL.KEEP_POWER, taken into the routed databases of both
+# revisions by a functional ECO. Included by the top Makefile.
+#
+# rtl/, tb/, model/ and tests/ stay at release 1.0, so that the 1.0
+# databases still rebuild. The change is a patch in eco/keep_power/, applied
+# to a copy in build/keep_power/src, which the 1.1 design files read.
+
+KEEP_POWER_BUILD = build/keep_power
+KEEP_POWER_SOURCE = $(KEEP_POWER_BUILD)/src
+KEEP_POWER_STAMPS = $(KEEP_POWER_BUILD)/stamps
+KEEP_POWER_PATCHES = eco/keep_power/rtl.patch eco/keep_power/bench.patch
+KEEP_POWER_TREE = rtl tb model tests
+
+.PHONY: keep-power-source keep-power-synth keep-power-inputs
+
+keep-power-inputs:
+
+HASH_keep_power_source := $(shell cat $(KEEP_POWER_PATCHES) $(sort $(wildcard $(addsuffix /*,$(KEEP_POWER_TREE)) tests/cases/*)) /dev/null 2>/dev/null | sha256sum | cut -c1-16)
+
+$(KEEP_POWER_STAMPS)/%.sha: keep-power-inputs
+	@mkdir -p $(@D)
+	@echo '$(HASH_$*)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "keep_power: inputs of $* changed"; fi
+
+# Patched copy of the sources
+keep-power-source: $(KEEP_POWER_STAMPS)/keep_power_source.done
+$(KEEP_POWER_STAMPS)/keep_power_source.done: $(KEEP_POWER_STAMPS)/keep_power_source.sha
+	rm -rf $(KEEP_POWER_SOURCE)
+	mkdir -p $(KEEP_POWER_SOURCE)
+	cp -r $(KEEP_POWER_TREE) $(KEEP_POWER_SOURCE)/
+	for patch in $(KEEP_POWER_PATCHES); do \
+		test -f $$patch || { echo "keep_power: $$patch missing"; exit 1; }; \
+		patch -d $(KEEP_POWER_SOURCE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The 1.1 netlist: synthesis only, with the settings of the frozen flow
+KEEP_POWER_SYNTH = $(KEEP_POWER_BUILD)/synth
+KEEP_POWER_NETLIST = $(KEEP_POWER_SYNTH)/results/ihp-sg13g2/oamaru_tdi/base/1_2_yosys.v
+HASH_keep_power_synth := $(HASH_keep_power_source)-$(FLOW_SYNTH_SETTINGS)
+
+keep-power-synth: $(KEEP_POWER_STAMPS)/keep_power_synth.done
+$(KEEP_POWER_STAMPS)/keep_power_synth.done: $(KEEP_POWER_STAMPS)/keep_power_synth.sha $(KEEP_POWER_STAMPS)/keep_power_source.done
+	rm -rf $(KEEP_POWER_SYNTH)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+		DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(abspath $(KEEP_POWER_SYNTH)) \
+		FLOW_VARIANT=base \
+		NUM_CORES=$(FLOW_THREADS) \
+		VERILOG_FILES="$(abspath $(sort $(wildcard $(KEEP_POWER_SOURCE)/rtl/*.v)))" \
+		do-yosys-canonicalize do-yosys
+	test -s $(KEEP_POWER_NETLIST)
+	touch $@
+
+# The functional ECO on each revision's signed-off database
+# $(1) the variant, $(2) the 1.0 variant it starts from, $(3) its settings
+# (the core period), given to the script in the environment
+define function_round
+BACKEND_HASH_$(1) := $$(call backend_hash,$$(BACKEND_SETTINGS) flow/eco_function.tcl eco/keep_power/patch.tcl)-$$(BACKEND_HASH_$(2))-$$(shell echo '$(3)' | sha256sum | cut -c1-8)
+$(BACKEND_STAMPS)/$(1).done: $(BACKEND_STAMPS)/$(1).sha $(BACKEND_STAMPS)/$(2).done
+	$$(backend_config)
+	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1) $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1) \
+		$(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_final.odb $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.odb
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_1_fill.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.sdc
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(2)/6_final.spef $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/eco_input.spef
+	$(3) ECO_PATCH=$(abspath eco/keep_power/patch.tcl) \
+		$$(BACKEND_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=eco run
+	$$(call eco_route_check,$(1))
+	grep '^ECO\|^round period\|FLW-08[89]' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(1)/eco.log
+	$$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report $$(if $$(filter $(1),$$(GDS_VARIANTS)),do-gds)
+	$$(MAKE) --no-print-directory backend-eco-report FLOW_VARIANT=$(1)
+	$(3) CLOCKS_ODB=$(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/6_final.odb \
+		CLOCKS_SPEF=$(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(1)/6_final.spef \
+		CLOCKS_LEAVES=$(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1)/eco_clock_leaves.txt \
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco_clock_report.tcl \
+		</dev/null > $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1)/eco_clock_report.txt 2>&1 \
+		|| { tail -n 20 $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1)/eco_clock_report.txt; exit 1; }
+	grep '^leaf\|^sink' $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(1)/eco_clock_report.txt
+	touch $$@
+endef
+
+# 120 MHz from the base (eco_size2), 125 MHz from the last 125 MHz round.
+# A sizing round of 1.0 follows only where the change leaves misses.
+$(eval $(call function_round,keep_power,eco_size2,))
+$(eval $(call function_round,keep_power125,$(ECO125_LAST),CORE_PERIOD=8.0))
+KEEP_POWER_LAST = keep_power
+KEEP_POWER125_LAST = keep_power125
+GDS_VARIANTS += keep_power keep_power125
+
+.PHONY: flow-keep-power flow-keep-power125
+flow-keep-power: $(BACKEND_STAMPS)/$(KEEP_POWER_LAST).done
+flow-keep-power125: $(BACKEND_STAMPS)/$(KEEP_POWER125_LAST).done

@@ -1,0 +1,121 @@
+# Oamaru-TDI release 1.1 at 125 MHz: CTRL.KEEP_POWER taken into the
+# signed-off 125 MHz database by a functional ECO (make flow-keep-power125),
+# with the core period at 8.0 ns in both modes as in oamaru_tdi_eco125.toml
+include = "signoff/oamaru_tdi.limits.toml"
+design = "design_keep_power125.json"
+patience = 4
+
+[vars]
+variant = "keep_power125"
+backend = "build/flow_backend/results/ihp-sg13g2/oamaru_tdi"
+
+[files]
+synth = "build/keep_power/synth/results/ihp-sg13g2/oamaru_tdi/base/1_2_yosys.v"
+odb = "$backend/$variant/6_final.odb"
+gds = "$backend/$variant/6_final.gds"
+
+# The start is release 1.0's 125 MHz database (round eco125_1). Macro
+# places and orientations and the grid's Metal1, Metal5 and TopMetal1
+# shapes are compared with it by the project's own check
+# (make check-keep-power-frozen).
+[frozen]
+start = "$backend/eco125_1/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.keep_power*", "u_regs.config_hold*9*", "u_regs.config_latest*9*", "u_regs.config_previous*9*", "u_regs.core_keep_power*", "u_estimator.beat_keep_power*"]
+reason = "release 1.1 adds CTRL.KEEP_POWER by a functional ECO on the routed database: six new flip-flops, each a new sink on a leaf of its clock tree, whose cells, places and nets stay as they were"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "8.0" }
+
+[[timing.clock]]
+name = "shift_pclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "iq_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes both resets past their synchronizers, so the tester drives them directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.config_ack", "u_regs.status_request", "u_regs.status_ack"]
+reason = "toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_hold", "u_regs.status_hold"]
+reason = "held words, stable from one handshake step to the next and loaded when the synchronized toggle steps"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[16]", "apb_rdata[17]", "apb_rdata[19]", "apb_rdata[20]", "apb_rdata[21]", "apb_rdata[23]", "apb_rdata[24]", "apb_rdata[25]", "apb_rdata[27]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "bits of the read word that are 0 in every register of the map, including the ID code 0x5444 in the upper half"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "byte address bits of a word-addressed map, and write data bits above the eight that the widest register (NOISE_FLOOR) stores"
+
+[power]
+workload = "test=workload"
+
+# Instances added plus moved, as a share of the start's 48,763 placed
+# instances (macros and fill left out, as sign-off's placed_cells counts
+# them)
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_added + cells_moved) * 100.0 / 48763"
+max = 0.5
