@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/keep_power.mk
+include scripts/rebuild.mk
 include scripts/checks.mk
 
 .PHONY: signoff-margin8 signoff-eco125-rounds all test ci model model-broken cases model-check function signoff

@@ -91,3 +91,56 @@ GDS_VARIANTS += keep_power keep_power125
 .PHONY: flow-keep-power flow-keep-power125
 flow-keep-power: $(BACKEND_STAMPS)/$(KEEP_POWER_LAST).done
 flow-keep-power125: $(BACKEND_STAMPS)/$(KEEP_POWER125_LAST).done
+
+# Sign-off of release 1.1
+KEEP_POWER_CONFIGS = oamaru_tdi_keep_power oamaru_tdi_keep_power125
+KEEP_POWER_VARIANTS = $(KEEP_POWER_LAST) $(KEEP_POWER125_LAST)
+KEEP_POWER_RESULTS = build/flow_backend/results/ihp-sg13g2/oamaru_tdi
+
+.PHONY: signoff-keep-power release keep-power-checks
+
+# Work in progress: a whole run of each 1.1 configuration that records its
+# figures in runs/signoff.csv, one after the other because both write that
+# file, then the project's own checks. An OPEN verdict passes here.
+signoff-keep-power: flow-keep-power flow-keep-power125 keep-power-synth
+	for config in $(KEEP_POWER_CONFIGS); do \
+		signoff run signoff/$$config.toml --record --out build/signoff/$$config || true; \
+	done
+	$(MAKE) keep-power-checks
+	$(PYTHON) scripts/signoff_verdicts.py PASS,OPEN $(foreach config,$(KEEP_POWER_CONFIGS),build/signoff/$(config)/report.json)
+
+# The release: both 1.1 configurations with the release bars, side by side,
+# and the project's own checks. It succeeds only on SIGNOFF PASS of both.
+# A run that passed is not repeated while its databases, netlist,
+# configuration, design file and patched sources stay the same, so the
+# target resumes where an earlier session stopped.
+release: flow-keep-power flow-keep-power125 keep-power-synth
+	$(MAKE) -j2 $(addprefix release-,$(KEEP_POWER_CONFIGS))
+	$(MAKE) keep-power-checks
+	$(PYTHON) scripts/signoff_verdicts.py PASS $(foreach config,$(KEEP_POWER_CONFIGS),build/signoff/$(config)_release/report.json)
+
+release_inputs = signoff/$(1).toml $(KEEP_POWER_NETLIST) $(KEEP_POWER_STAMPS)/keep_power_source.sha runs/signoff.csv \
+	$(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/$(1).toml) \
+	$(KEEP_POWER_RESULTS)/$(2)/6_final.odb $(KEEP_POWER_RESULTS)/$(2)/6_final.gds
+release-oamaru_tdi_keep_power: CONFIG_INPUTS = $(call release_inputs,oamaru_tdi_keep_power,$(KEEP_POWER_LAST))
+release-oamaru_tdi_keep_power125: CONFIG_INPUTS = $(call release_inputs,oamaru_tdi_keep_power125,$(KEEP_POWER125_LAST))
+release-%:
+	@hash=$$(cat $(CONFIG_INPUTS) | sha256sum | cut -c1-16); \
+	if [ -f build/signoff/$*_release.passed ] && [ "$$(cat build/signoff/$*_release.passed)" = "$$hash" ]; then \
+		echo "release: $* passed on these inputs before"; exit 0; fi; \
+	rm -f build/signoff/$*_release.passed; \
+	signoff run signoff/$*.toml --release --out build/signoff/$*_release; \
+	$(PYTHON) scripts/signoff_verdicts.py PASS build/signoff/$*_release/report.json || exit 1; \
+	mkdir -p build/signoff && echo "$$hash" > build/signoff/$*_release.passed
+
+# The project's own checks on the 1.1 sources and databases
+keep-power-checks: keep-power-source
+	scripts/check_xprop.sh $(KEEP_POWER_SOURCE)/rtl $(CHECKS_BUILD)/xprop_keep_power
+	for variant in $(KEEP_POWER_VARIANTS); do \
+		$(MAKE) --no-print-directory flow-layout-check LAYOUT_RESULTS=$(KEEP_POWER_RESULTS)/$$variant \
+			BACKEND_REPORTS=build/flow_backend/reports/ihp-sg13g2/oamaru_tdi/$$variant || exit 1; \
+		scripts/check_scan.sh $(KEEP_POWER_RESULTS)/$$variant/6_final.odb $(CHECKS_BUILD)/scan_$$variant || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-scan-test SCAN_ODB=$(KEEP_POWER_RESULTS)/$(KEEP_POWER_LAST)/6_final.odb
+	$(MAKE) --no-print-directory check-keep-power-frozen
+	$(MAKE) --no-print-directory check-eco125-frozen-test FROZEN_FINAL=$(KEEP_POWER_RESULTS)/$(KEEP_POWER_LAST)/6_final.odb
