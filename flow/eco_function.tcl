@@ -145,7 +145,7 @@ proc eco_gate {name master connections} {
 proc eco_flop {name domain d q_name reset} {
     set q [eco_net $q_name]
     if {$reset eq "none"} {
-        set tie_net [eco_net ${name}_tie]
+        set tie_net [eco_net ${name}_tie_hi]
         eco_gate ${name}_tie sg13g2_tiehi [list L_HI $tie_net]
         set reset $tie_net
     }
@@ -206,9 +206,10 @@ while {$dead} {
     }
 }
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
+    if {[$net isSpecial] || [llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} continue
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] eq ""} continue
+    puts "ECO: swept net [$net getName]"
+    odb::dbNet_destroy $net
 }
 utl::info FLW 883 "ECO: [llength $::eco_added] cells added, [llength $::eco_removed] removed ($swept swept),\
     [llength $::eco_reconnected] pins reconnected."

@@ -69,6 +69,6 @@ set blank_power [eco_pin_net _67431_ Y sg13g2_inv_*]
 eco_remove _67431_ sg13g2_inv_*
 eco_gate eco_blank_power sg13g2_nor2_1 [list A $not_blank B $beat_keep Y $blank_power]
 set blank_low [eco_pin_net _69374_ A sg13g2_nor2b_*]
-set blank_low_power [eco_net eco_blank_power_7]
+set blank_low_power [eco_net eco_blank_7_kept]
 eco_gate eco_blank_power_7 sg13g2_nor2b_1 [list A $beat_keep B_N $blank_low Y $blank_low_power]
 eco_reconnect _69374_ A $blank_low_power
