@@ -31,7 +31,8 @@ set flops 0
 puts [format "%-5s %-48s %-30s %6s %9s %9s %9s %9s" kind sink leaf um slew_slow slew_fast lat_slow lat_fast]
 while {[gets $leaves line] >= 0} {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line flop_name leaf_name driver_name
+    # names hold backslashes, so the line is split, not read as a list
+    lassign [regexp -all -inline {\S+} $line] flop_name leaf_name driver_name
     set flop [$block findInst $flop_name]
     if {$flop eq "NULL"} { error "$flop_name is not in the database" }
     set net [[$flop findITerm CLK] getNet]
