@@ -12,14 +12,14 @@ include flow/keep_power.mk
 include scripts/rebuild.mk
 include scripts/checks.mk
 
-.PHONY: signoff-margin8 signoff-eco125-rounds all test ci model model-broken cases model-check function signoff
+.PHONY: signoff-margin8 signoff-eco125-rounds all test ci model model-broken cases model-check function function-keep-power signoff
 
 all: flow-eco flow-views
 
 # The test command: everything that CI runs
 test: ci
 
-ci: model-check function check-xprop check-xprop-test flow-ci flow-check-test ci-scan
+ci: model-check function function-keep-power check-keep-power-bench check-xprop check-xprop-test flow-ci flow-check-test ci-scan
 
 # In CI the chains are checked on the placed database
 ci-scan: flow-place
@@ -43,6 +43,11 @@ model-broken:
 # Bench, coverage, mutants and the locked limits through the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
+
+# The same on release 1.1's patched copy of the sources
+function-keep-power: keep-power-source
+	signoff run signoff/oamaru_tdi_keep_power.toml --only lock,design,bench,mutants,coverage -j 6 \
+		--out build/signoff/function_keep_power
 
 # Every level from a clean checkout to the GDS of both revisions, then the
 # sign-off command on the 120 MHz base (recording its figures in

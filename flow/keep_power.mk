@@ -144,3 +144,23 @@ keep-power-checks: keep-power-source
 	$(MAKE) --no-print-directory check-scan-test SCAN_ODB=$(KEEP_POWER_RESULTS)/$(KEEP_POWER_LAST)/6_final.odb
 	$(MAKE) --no-print-directory check-keep-power-frozen
 	$(MAKE) --no-print-directory check-eco125-frozen-test FROZEN_FINAL=$(KEEP_POWER_RESULTS)/$(KEEP_POWER_LAST)/6_final.odb
+
+# The extended bench runs must fail on release 1.0's RTL: the patched bench
+# on a copy whose RTL is left as it is, through a configuration written for
+# this test alone. Only config and registers may fail.
+KEEP_POWER_BENCH_TEST = $(KEEP_POWER_BUILD)/bench_on_1v0
+.PHONY: check-keep-power-bench
+check-keep-power-bench:
+	rm -rf $(KEEP_POWER_BENCH_TEST)
+	mkdir -p $(KEEP_POWER_BENCH_TEST)/src
+	cp -r $(KEEP_POWER_TREE) $(KEEP_POWER_BENCH_TEST)/src/
+	patch -d $(KEEP_POWER_BENCH_TEST)/src -p1 --forward --no-backup-if-mismatch < eco/keep_power/bench.patch
+	sed 's|build/keep_power/src/|$(KEEP_POWER_BENCH_TEST)/src/|' design_keep_power.json > $(KEEP_POWER_BENCH_TEST)/design.json
+	printf 'include = "signoff/oamaru_tdi.limits.toml"\ndesign = "%s"\n' $(KEEP_POWER_BENCH_TEST)/design.json \
+		> $(KEEP_POWER_BENCH_TEST)/bench_on_1v0.toml
+	! signoff run $(KEEP_POWER_BENCH_TEST)/bench_on_1v0.toml --only bench -j 6 --out $(KEEP_POWER_BENCH_TEST)/signoff \
+		> $(KEEP_POWER_BENCH_TEST)/signoff.log 2>&1
+	grep 'fail run/' $(KEEP_POWER_BENCH_TEST)/signoff.log
+	test "$$(grep -c 'fail run/' $(KEEP_POWER_BENCH_TEST)/signoff.log)" = 2
+	grep -q 'fail run/test=config: ' $(KEEP_POWER_BENCH_TEST)/signoff.log
+	grep -q 'fail run/test=registers: ' $(KEEP_POWER_BENCH_TEST)/signoff.log

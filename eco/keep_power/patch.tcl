@@ -64,10 +64,13 @@ eco_gate eco_beat_keep_power_hold sg13g2_mux2_1 [list A0 $core_keep A1 $beat_kee
 # _67431_, which a NOR with the beat's bit replaces. Bit 7 is power code
 # bit 7 (_27360_) and not _27421_, the lower bits' part of the comparison,
 # which is all of blank where bit 7 is set.
+# The NOR takes the inverter's drive (size 1 or 2), since the net leads
+# to the power code registers at the end of a long path.
 set not_blank [eco_pin_net _67431_ A sg13g2_inv_*]
 set blank_power [eco_pin_net _67431_ Y sg13g2_inv_*]
+set blank_drive [expr {[[[eco_inst _67431_] getMaster] getName] eq "sg13g2_inv_1" ? 1 : 2}]
 eco_remove _67431_ sg13g2_inv_*
-eco_gate eco_blank_power sg13g2_nor2_1 [list A $not_blank B $beat_keep Y $blank_power]
+eco_gate eco_blank_power sg13g2_nor2_$blank_drive [list A $not_blank B $beat_keep Y $blank_power]
 set blank_low [eco_pin_net _69374_ A sg13g2_nor2b_*]
 set blank_low_power [eco_net eco_blank_7_kept]
 eco_gate eco_blank_power_7 sg13g2_nor2b_1 [list A $beat_keep B_N $blank_low Y $blank_low_power]
