@@ -185,3 +185,134 @@ Both draws ran only at two lanes and the 8.333 ns core period. The reset
 sweep for mutants 16 and 90 ran in a private copy of the bench, so ``signoff``
 did not see it, and it reads the registers over APB, three ``pclk`` cycles
 apart, so the times in its table are good to about 60 ns.
+
+Release 1.1
+-----------
+
+We drew the mutants of ``signoff`` on the release 1.1 sources, which is the
+1.0 tree with the ``CTRL.KEEP_POWER`` RTL patch and the bench patch applied
+(``make keep-power-source``, patches of commit 0ff08bb). Both draws ran at
+four parallel jobs, each into an output folder of its own::
+
+   signoff run signoff/oamaru_tdi_keep_power.toml --only bench,coverage,mutants -j 4
+   signoff run signoff/oamaru_tdi_keep_power.toml --only mutants --seed 2 -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+     - Time
+   * - default
+     - 28 of 30 (mutants 1 and 4 set aside by rule and redrawn)
+     - 20 of 20 (mutant 94 proved equivalent)
+     - 6, 16
+     - 481 s
+   * - ``--seed 2``
+     - 29 of 30 (mutant 5 proved equivalent)
+     - 18 of 20
+     - 21, 90, 99
+     - 275 s
+
+Both draws pass their bars (26 of 30 and 14 of 20). The bench passed all 16
+items, and coverage reached 530 of 530 lines and 279 of 279 branches.
+
+No survivor lies on a line of the change. The five survivors are the
+mutants 6, 16, 21, 90 and 99 of the 1.0 record, on lines that the change left
+alone, and the reasons given there still hold (mutant 6 now sits at
+``tdi_estimate_line.v:68``, one line lower, because the module gained a
+port). Three drawn mutants reach the new logic, and the ``config`` run
+catches all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 93, default
+     - ``tdi_estimator.v:38``, the line 0 condition inverted where it loads
+       ``beat_keep_power``
+     - ``test=config``
+   * - 101, ``--seed 2``
+     - ``tdi_regs.v:179``, ``config_agrees`` inverted where it loads
+       ``core_keep_power``
+     - ``test=config``
+   * - 109, ``--seed 2``
+     - ``tdi_regs.v:123``, ``config_step`` inverted where it loads
+       ``config_hold``, which now carries the bit
+     - ``test=config``
+
+Changes made by hand
+~~~~~~~~~~~~~~~~~~~~
+
+The draws place few mutants on the new lines, so we also built private copies
+of the 1.1 RTL with one change each on those lines. We ran every one through
+the 12 runs with the Verilator command line of ``signoff``, leaving out its
+probes. ``signoff`` did not see these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Change
+     - Runs that fail
+     - First failure
+   * - CTRL read returns 0 in bit 1
+     - ``config``, ``registers``
+     - ``CTRL reads 00000001, expected 00000003``
+   * - ``keep_power`` loads ``apb_wdata[0]``
+     - ``config``, ``registers``
+     - ``CTRL reads 00000000, expected 00000002``
+   * - ``keep_power`` resets to 1
+     - ``backpressure`` (seed 2), ``core_reset``, ``apb_reset``, ``config``,
+       ``registers``
+     - ``CTRL reads 00000003, expected 00000001`` in ``registers``
+   * - ``config_hold`` carries 0 in place of the bit
+     - ``config``, ``registers``
+     - power 0 on a line under the floor with ``KEEP_POWER`` 1
+   * - ``core_keep_power`` loads the ``ENABLE`` bit
+     - ``backpressure`` (seed 2), ``core_reset``, ``apb_reset``, ``config``,
+       ``registers``
+     - power kept on a line under the floor with ``KEEP_POWER`` 0
+   * - ``core_keep_power`` loads ``config_hold`` at every handshake, one
+       handshake ahead of ``NOISE_FLOOR``
+     - ``config``
+     - a beat with the old floor and the new ``KEEP_POWER``
+   * - each line takes the core's bit directly, not the one held from line 0
+     - ``config``
+     - a beat whose lines mix the two ``KEEP_POWER`` values
+   * - ``beat_keep_power`` loaded with line 1 instead of line 0
+     - ``config``, ``registers``
+     - a beat whose lines mix the two ``KEEP_POWER`` values
+   * - ``core_enable`` set by ``ENABLE`` or ``KEEP_POWER``
+     - ``config``, ``registers``
+     - ``iq_ready high more than 40 core cycles after CTRL.ENABLE was
+       cleared``
+   * - ``core_enable`` cleared by ``KEEP_POWER``
+     - ``config``, ``registers``
+     - ``iq_ready low 300 ns after CTRL was written to 3`` and ``paced
+       source held back on 14425 cycles while KEEP_POWER was written``
+   * - ``core_keep_power`` resets to 1
+     - none
+     - survives, see below
+
+We could not write a test for the last one, because the reset value of
+``core_keep_power`` never reaches an estimate. After a core reset
+``iq_ready`` stays low until the first copy of the configuration arrives, and
+the same take-over that sets ``core_config_valid`` loads ``core_keep_power``.
+A group can only be read once 512 of its beats have been accepted after the
+reset, and every estimate in flight at the reset is lost, so each estimate
+is blanked with a bit that came through the handshake. The reset value of
+``core_noise_floor`` is out of reach in the same way.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Both draws and the changes made by hand ran only at two lanes and the
+8.333 ns core period. The 125 MHz configuration
+(``signoff/oamaru_tdi_keep_power125.toml``) was not run, and neither was
+gate-level simulation of the 1.1 netlist.
