@@ -232,3 +232,76 @@ the fixes.
      - Fixed. The loop tests ``check_antennas`` on the routed nets.
      - The ECO round's log in the fourth run (one or two repair rounds, none
        left over)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds ``CTRL.KEEP_POWER`` after the netlist was frozen, by a
+functional ECO on the routed databases of both revisions. Its plan was
+reviewed against the requirements, the sign-off command's notes and the
+project, and five faults came out. Each was fixed in the plan before any
+work on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The change made in ``rtl/`` changes the netlist that ``make``
+       synthesizes, so ``make`` no longer rebuilds the signed-off 1.0
+       databases and their sign-off stands for nothing that is built.
+     - high
+     - The RTL, bench and model change only through patches in
+       ``eco/keep_power/``, applied to a copy in ``build/keep_power/src``
+       (``make keep-power-source``). rtl/, tb/, model/, tests/ and the 1.0
+       configurations stay at release 1.0.
+     - ``make check-rebuild`` on the rebuilt 1.0 databases
+       (runs/rebuild_fingerprints.txt)
+   * - Sign-off allows the bench twelve runs. New runs for the bit would
+       make a thirteenth, and the bench check fails.
+     - medium
+     - The cases are folded into the ``config`` and ``registers`` runs:
+       blanking with the bit set under two floors, 115 toggles in
+       mid-stream held to the configuration-change rules, read-back and
+       reset.
+     - CI's ``make function-keep-power`` (twelve runs pass on 1.1) and
+       ``make check-keep-power-bench`` (``config`` and ``registers`` fail
+       on 1.0's RTL)
+   * - Equivalence against the 1.0 netlist fails by design, and copying the
+       changed registers' whole cones from a resynthesized netlist brings
+       hundreds of cells, since the 1.1 synthesis renamed every gate and
+       came out 163 cells larger.
+     - high
+     - ``files.synth`` of both 1.1 configurations is the synthesized 1.1
+       netlist (``make keep-power-synth``). The patch was read off the two
+       netlists by hand and cut at nets of the frozen netlist that keep
+       their function (``eco/keep_power/patch.tcl``): 6 flip-flops, 15
+       other cells, 1 cell removed, 3 pins reconnected.
+     - Sign-off's ``equiv`` and ``rtl`` against the 1.1 netlist and RTL,
+       first on the patched clock-tree database (both passed), then on
+       both 1.1 databases (runs/functional_eco.rst)
+   * - A new flip-flop is a new sink of the clock tree, which sign-off's
+       ``clock_tree`` key counts as a change, and a leaf that already
+       drives eight sinks breaks Liberty's fanout limit of 8 with it.
+     - medium
+     - The six flops are listed under ``[frozen]`` ``except`` with a
+       reason. Each joins the nearest leaf of its own clock with at most
+       seven sinks, and the project's frozen comparison holds the tree's
+       cells to the start.
+     - ``eco_clock_leaves.txt`` and ``eco_clock_report.txt`` of each round
+       (runs/functional_eco.rst), ``make check-keep-power-frozen``
+   * - A clean ``make signoff`` built the base's final database in 5 h 20
+       min, one stage after another, and the 125 MHz round and two
+       sign-off runs were still to come, so the release cannot finish in
+       one session.
+     - medium
+     - Every stage is redone only when its inputs' content changes, and the
+       release target skips a sign-off run that passed on the same inputs,
+       so it resumes from the last finished stage. Only the two 1.1
+       sign-off runs, which are independent, run side by side. The GDS of
+       intermediate rounds is no longer written.
+     - runs/stage_times.csv (the wall time of each stage of a clean run),
+       ``make release``
