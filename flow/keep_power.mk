@@ -37,7 +37,8 @@ $(KEEP_POWER_STAMPS)/keep_power_source.done: $(KEEP_POWER_STAMPS)/keep_power_sou
 # The 1.1 netlist: synthesis only, with the settings of the frozen flow
 KEEP_POWER_SYNTH = $(KEEP_POWER_BUILD)/synth
 KEEP_POWER_NETLIST = $(KEEP_POWER_SYNTH)/results/ihp-sg13g2/oamaru_tdi/base/1_2_yosys.v
-HASH_keep_power_synth := $(HASH_keep_power_source)-$(FLOW_SYNTH_SETTINGS)
+# Synthesis reads only the RTL and its patch.
+HASH_keep_power_synth := $(shell cat eco/keep_power/rtl.patch $(sort $(wildcard rtl/*.v)) | sha256sum | cut -c1-16)-$(FLOW_SYNTH_SETTINGS)
 
 keep-power-synth: $(KEEP_POWER_STAMPS)/keep_power_synth.done
 $(KEEP_POWER_STAMPS)/keep_power_synth.done: $(KEEP_POWER_STAMPS)/keep_power_synth.sha $(KEEP_POWER_STAMPS)/keep_power_source.done
