@@ -268,3 +268,12 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - 0 router violations; DRC and LVS clean; SIGNOFF PASS
      - 2.080
      - eco125_rounds.rst
+   * - Functional ECO trial (``keep_power`` script on the base's first routed database, scratch copy, 4 threads)
+     - GDS-ready database after the change (no GDS written)
+     - -2.42 before and after (flow; the database before the timing rounds)
+     - not read
+     - not read
+     - 0
+     - 0 router violations after 4 iterations; equiv, rtl, structure and crossings passed (signoff --only)
+     - 2.080
+     - functional_eco.rst
