@@ -550,6 +550,33 @@ and times. The resets should be held inactive while shifting, as the shift
 bench does (``tb/scan_shift_tb.v``). The repository constrains shift only,
 and a capture mode is not defined yet.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.KEEP_POWER`` (bit 1, reset 0). While it is 1, a line
+whose power code is below ``NOISE_FLOOR`` leaves with velocity 0 and its
+power code unchanged, so the scan converter can still draw tissue under the
+floor. While it is 0 the block behaves as release 1.0. The bit travels to the
+core in the configuration word with ``ENABLE`` and ``NOISE_FLOOR``, under
+the same rules as a ``NOISE_FLOOR`` write (interface specification,
+Configuration changes). Note that software which writes ``CTRL`` with all
+bits set, or with a value read from 1.0, now sets or clears the bit too.
+
+The change was made on the routed databases of both revisions by a
+functional ECO (runs/functional_eco.rst). Ports, pins and their order, the
+outline, the macros, the power grid and the clock tree's cells are those of
+release 1.0, so the top's floorplan and its power and clock plans stay as
+they are. What changes for the top:
+
+- six flip-flops are added, each a new sink on a leaf of its own clock's
+  tree. Two are in the ``pclk`` domain and join chain 7 (197 flip-flops),
+  and four are in the ``clk`` domain and join chains 0 to 6 (894 to 897
+  each). These lengths were read on the trial database of the ECO;
+- the timing models, netlist, SPEF and GDS of the 1.1 databases replace
+  those of 1.0. They are built by the same views rule, in the folders
+  ``build/views/keep_power/`` (8.333 ns) and ``build/views/keep_power125/``
+  (8.0 ns), once the 1.1 databases are built.
+
 Hand-off views
 --------------
 

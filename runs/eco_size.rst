@@ -200,3 +200,23 @@ start of the run (``6_final.odb`` 069757887b16e19a..., ``6_final.gds``
 5e14deda4db67bc6...) and read again after the 125 MHz round had run: both
 were unchanged, so this run also stands as the base's run after the last
 round.
+
+Rebuild from the committed files
+--------------------------------
+
+The flow was run again from an empty build folder on commit 2b3b8b1, whose
+flow scripts and settings are those of 8ec10e7 (only the GDS of the
+intermediate rounds ``eco`` and ``eco_size`` is no longer written). Every
+stage gave the figures above again (base before the rounds -2.752 ns on 58
+endpoints and 48,478 cells, ``eco_size`` +0.100 ns, ``eco_size2`` +0.242 ns,
+hold +0.074 and +0.031 ns, 48,539 cells in the flow's count), and the
+rebuilt ``eco_size2/6_final.odb`` has the SHA-256 written down above
+(069757887b16e19a...), so it is the signed-off database byte for byte. Its
+GDS differs in bytes only, because KLayout writes the time into the header
+of the library and of every cell. ``make check-rebuild`` compares content
+fingerprints that leave out those dates and the checkout's folder (the
+database stores the path of each RTL file), and runs/rebuild_fingerprints.txt
+holds them for this database. ``make check-rebuild-test`` sees the check
+pass on the database written again and on a copy with the RTL paths of
+another checkout, and fail on a cell moved by one site, a wire stub and a
+shape added to the GDS.

@@ -7,8 +7,11 @@ each gate over the ensemble, averages the sums over five gates and three
 lines, and sends an 8-bit velocity and an 8-bit power per line and gate to the
 scan converter. It is one flat level, `oamaru_tdi`, on IHP SG13G2, signed
 off at 120 MHz and taken to 125 MHz by a timing ECO round on the routed
-database. The picture shows the placement that both revisions share (the
-ECO rounds only resize and legalize a few cells).
+database. Release 1.1 adds `CTRL.KEEP_POWER`, which sends the power code
+of a line under the noise floor unchanged, to both revisions by a functional
+ECO on their routed databases. The picture shows the placement that all
+revisions share (the ECO rounds only resize and legalize a few cells, and
+the functional ECO adds 21).
 
 ![Placement of oamaru_tdi](runs/placement.png)
 
