@@ -204,9 +204,10 @@ round.
 Rebuild from the committed files
 --------------------------------
 
-The flow was run again from an empty build folder on commit 2b3b8b1, whose
-flow scripts and settings are those of 8ec10e7 (only the GDS of the
-intermediate rounds ``eco`` and ``eco_size`` is no longer written). Every
+The flow was run again from an empty build folder, with the flow scripts
+and settings of 8ec10e7 and the one change to ``flow/backend.mk`` that
+commit 2b3b8b1 carries (the GDS of the intermediate rounds ``eco`` and
+``eco_size`` is no longer written). Every
 stage gave the figures above again (base before the rounds -2.752 ns on 58
 endpoints and 48,478 cells, ``eco_size`` +0.100 ns, ``eco_size2`` +0.242 ns,
 hold +0.074 and +0.031 ns, 48,539 cells in the flow's count), and the
