@@ -296,7 +296,12 @@ foreach entry $::eco_flops {
     if {$best eq ""} { utl::error FLW 885 "ECO: no leaf of $domain with room for [$inst getName]" }
     lassign $best net driver
     set sinks [expr {[llength [$net getITerms]] - 1}]
+    # The timing rounds left the clock nets dont_touch, which the database
+    # holds against any new connection.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm CLK] connect $net
+    $net setDoNotTouch $held
     set distance_um [ord::dbu_to_microns [expr {round($best_distance)}]]
     set reach [ord::microns_to_dbu 40]
     if {$best_distance > $reach} {
