@@ -449,3 +449,24 @@ wires and came out slower once routed (runs/eco_size.rst). Hold delay cells
 that the flow's hold repair put on a path with hold slack to spare are made
 faster first, since each takes about 0.68 ns from the setup path at the
 slow corner.
+
+Release 1.1: keep-power bit
+---------------------------
+
+Release 1.1 adds ``CTRL.KEEP_POWER`` after the netlist freeze. It is
+planned as a functional ECO on the routed databases of both revisions,
+because rerunning the flow would change far more than the bit needs. The
+bit is one more bit of the configuration word, so it crosses with
+``ENABLE`` and ``NOISE_FLOOR`` through the same handshake and the same
+two-handshake agreement, and the estimator takes it with line 0 of a beat
+like its noise floor. This gives it the configuration-change rules of
+``NOISE_FLOOR`` without new logic of its own.
+
+In the layout the change costs six flip-flops (the APB register, bit 9 of
+the held word, of the latest and previous copies, the core copy and the
+beat copy), their hold multiplexers and a few gates. Against the cap of
+0.5% of about 48,800 instances, about 240, this leaves room for sizing
+rounds after the change. The new flops take free sites near their logic,
+hang on leaves of their own clock that have room under the fanout limit of
+8, and join the scan chains of their domains, so the tree's cells and the
+grid stay as they are and the top's floorplan does not change.
