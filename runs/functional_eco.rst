@@ -140,11 +140,60 @@ on the trial, with the flow's extraction:
 The new sinks' latencies lie within 3 ps of their leaves' other sinks, and
 no clock-pin slew is near the limit of 150 ps.
 
-The release databases
----------------------
+The 120 MHz database (``keep_power``)
+-------------------------------------
 
-Not run yet. The stages ``keep_power`` and ``keep_power125`` run on the
-rebuilt 1.0 databases (``make flow-keep-power flow-keep-power125``), and
-their sign-off, the figures before and after (setup WNS and TNS, hold at
-the slow and fast corners) and ``runs/functional_eco.csv``
-(``scripts/functional_eco_record.py``) follow them.
+The stage ran on the rebuilt base database (``eco_size2``, byte for byte the
+signed-off one, runs/eco_size.rst) with ``make flow-keep-power`` at 8 flow
+threads, with the scripts of commit 52318f7. It placed the same 21 cells at the same
+sites as the trial, found the same leaves and routed 48 nets again, with 275
+router violations in the first iterations and none after the fourth. Its
+clock figures equal the trial's to 1 ps (new sinks 0.499 to 2.644 ns of
+slow latency, their leaves' other sinks within 3 ps, slew at most 0.038 ns).
+The change needed no timing repair, so no sizing round follows it.
+
+.. code-block:: text
+
+   ECO: 21 cells added, 1 removed, 0 resized, 0 moved, 9 pins reconnected, 48 nets routed again
+   6_final func 8.333 ns: slack slow setup   0.240 ns (tns    0.000,     0 endpoints) hold   0.074 ns
+   6_final func 8.333 ns: slack fast setup   2.631 ns (tns    0.000,     0 endpoints) hold   0.032 ns
+   6_final func 8.333 ns: electrical slew 0 capacitance 0
+
+A sign-off run with ``--only equiv,rtl,frozen,slack,goals`` on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``eco_size2``, release run)
+     - 1.1 (``keep_power``)
+   * - Setup WNS, slow corner, functional mode
+     - +0.242 ns
+     - +0.240 ns (0 endpoints under 0)
+   * - Hold WNS, slow / fast corner
+     - +0.074 / +0.031 ns
+     - +0.074 / +0.032 ns
+   * - Equivalence, with the 1.1 netlist and RTL
+     - (with the 1.0 netlist)
+     - ``equiv`` and ``rtl`` passed
+   * - ``[frozen]``
+     - n/a
+     - passed 6 of 6 (the six flops under ``except``)
+   * - Added and moved
+     - n/a
+     - 21 added, 0 moved, 1 removed, 125 nets rerouted: 0.043% of 48,763
+
+The run's verdict is FAIL because its goals check found no bench or area
+figure, which only a whole run measures. ``eco_changed_pct`` itself was
+0.043 against a bar of 0.5. The project's own checks on the database also
+passed: the frozen comparison with ``eco_size2`` (macros, grid shapes and
+all 2,321 clock tree cells), the scan shift through all eight chains and
+the layout check.
+
+Not run yet
+-----------
+
+A whole sign-off run of ``keep_power``, the stage ``keep_power125`` (its
+start, ``eco125_1``, was still being rebuilt), the sign-off of it, and
+``runs/functional_eco.csv`` (``scripts/functional_eco_record.py``), which
+is written from the whole runs of both.

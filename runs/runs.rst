@@ -277,3 +277,12 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - 0 router violations after 4 iterations; equiv, rtl, structure and crossings passed (signoff --only)
      - 2.080
      - functional_eco.rst
+   * - Functional ECO ``keep_power`` on the rebuilt base (52318f7)
+     - GDS after the change
+     - +0.240 (flow); +0.240 (signoff --only slack)
+     - 0.000
+     - +0.032 (signoff, fast corner)
+     - 0
+     - 0 router violations; equiv, rtl, frozen passed; whole sign-off not run
+     - 2.080
+     - functional_eco.rst
