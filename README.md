@@ -123,6 +123,68 @@ Open, and weaknesses found on the way:
 - Mutants 6, 16, 21, 90 and 99 survive, each with the test that was tried
   and why it cannot kill them (runs/mutants.rst).
 
+## Release 1.1
+
+Release 1.1 adds `CTRL.KEEP_POWER` (bit 1, read-write, reset 0). With the
+bit at 1, a line whose power code is below `NOISE_FLOOR` leaves with
+velocity 0 and its power code unchanged; with the bit at 0 the block is
+release 1.0. The bit reaches the core in the configuration word, under the
+rules of a `NOISE_FLOOR` write (doc/interface.rst, sections Estimate
+arithmetic, Registers and Configuration changes, marked as 1.1's).
+
+The netlist was frozen, so the change is a functional ECO on the routed
+databases, and the frozen design's files stay as they are:
+
+- rtl/, tb/, model/, tests/ and the 1.0 configurations are release 1.0.
+  The change is `eco/keep_power/rtl.patch` and `bench.patch`, applied to a
+  copy in `build/keep_power/src` (`make keep-power-source`), which
+  `design_keep_power.json` and `design_keep_power125.json` read.
+- The 1.1 netlist is the patched RTL synthesized whole with the frozen
+  flow's settings (`make keep-power-synth`), the `files.synth` of both 1.1
+  configurations.
+- `eco/keep_power/patch.tcl` is the change in the database, read off the
+  two netlists by hand: 21 cells with 6 flip-flops, 1 cell removed, 3 pins
+  reconnected. `flow/eco_function.tcl` places the new cells in the fill's
+  sites with every other cell locked, hangs each new flip-flop on the
+  nearest leaf of its clock with fewer than eight sinks, stitches it into
+  its domain's chain and routes the changed nets (runs/functional_eco.rst).
+- Variants `keep_power` (from `eco_size2`, 8.333 ns) and `keep_power125`
+  (from `eco125_1`, 8.0 ns) are signed off by
+  `signoff/oamaru_tdi_keep_power.toml` and
+  `signoff/oamaru_tdi_keep_power125.toml`: the same locked limits,
+  `[frozen]` on ports, pins, pin order, outline and clock tree against the
+  1.0 database with the six flops under `except`, equivalence with the 1.1
+  netlist, and at most 0.5% of the start's instances added or moved.
+
+| Target | Bar | `keep_power` (120 MHz) | `keep_power125` (125 MHz) | Run, commit |
+|---|---|---|---|---|
+| Bench on 1.1 | twelve runs pass | 12 of 12 (16 items) | same sources | `make function-keep-power`, 0ff08bb |
+| Extended runs on 1.0's RTL | fail | `config` and `registers` fail, the other ten pass | same bench | `make check-keep-power-bench`, 0ff08bb |
+| Coverage on 1.1 | 90% of lines and branches | 100% and 100% | same sources | `make function-keep-power`, 0ff08bb |
+| Mutants on 1.1 | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; no survivor on a changed line | same sources | runs/mutants.rst, 0ff08bb |
+| Equivalence with the 1.1 netlist and RTL | proved | `equiv` and `rtl` passed | not run | `--only equiv,rtl,frozen,slack,goals` on `keep_power`, 52318f7 |
+| Setup at the slow corner | slack >= 0 | +0.240 ns at 8.333 ns (1.0: +0.242) | not run | same run |
+| Hold | slack >= 0 | +0.032 ns (fast corner) | not run | same run |
+| Added and moved | at most 0.5% | 21 added, 0 moved, 1 removed (0.043% of 48,763), 125 nets rerouted | not run | same run (`[frozen]` passed) |
+| Full sign-off with the release bars | SIGNOFF PASS | not run | not run | `make release` |
+
+Closed for 1.1: the specification, both patches, the 1.1 netlist, the
+bench, coverage and mutants on the patched sources, the ECO script and its
+trial on the base's first routed database (runs/functional_eco.rst), the
+stand-alone SDC and the model check of the views, the rebuild check, and
+the release target.
+
+Open for 1.1:
+- Neither 1.1 database has had a whole sign-off run, so neither is signed
+  off, and release 1.1 is not marked. The run of `keep_power` above had
+  `--only` and so ended FAIL in its goals check, which found no bench or
+  area figure; its `eco_changed_pct` was 0.043.
+- `keep_power125` was not built: its start, `eco125_1`, was rebuilt last
+  (setup +0.033 ns at 8.0 ns in the flow, as in 1.0) and the stage did not
+  fit in the session.
+- runs/functional_eco.csv (`scripts/functional_eco_record.py`) is written
+  from the whole sign-off runs of both databases and does not exist yet.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -130,7 +192,10 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the model self-test, `signoff run signoff/oamaru_tdi.toml --only
-lock,design,bench,mutants,coverage`, the four-state reset simulation, the flow through
+lock,design,bench,mutants,coverage`, the same on release 1.1's patched
+sources (`make function-keep-power`), the 1.1 bench on 1.0's RTL, which
+must fail in `config` and `registers` (`make check-keep-power-bench`), the
+four-state reset simulation, the flow through
 detailed placement with its floorplan check, `signoff run --early` on the
 placed database, and the scan shift simulation on that database. Each of the
 project's own checks is also run once on a planted fault, which it must find.
@@ -144,13 +209,43 @@ Other targets:
 | `make signoff-margin8` | `signoff run signoff/oamaru_tdi_margin8.toml --only slack`: sign-off's setup of the base database with the core clock at 8.0 ns |
 | `make flow-eco125` | the 125 MHz timing ECO round on the base database (variant `eco125_1`, `flow/eco_size.tcl` at 8.0 ns), signed off by `signoff/oamaru_tdi_eco125.toml` |
 | `make check-eco125-frozen` | macro places and the grid's Metal1, Metal5 and TopMetal1 shapes of the last 125 MHz round against the base (`check-eco125-frozen-test` plants a moved macro and a cut strap) |
+| `make keep-power-source`, `make keep-power-synth` | release 1.1's patched copy of the sources in `build/keep_power/src`, and its synthesized netlist |
+| `make flow-keep-power`, `make flow-keep-power125` | the functional ECO of release 1.1 on the base (`eco_size2`) and on the 125 MHz round (`eco125_1`), variants `keep_power` and `keep_power125` |
+| `make signoff-keep-power` | a whole `--record` run of both 1.1 configurations, one after the other, and the project's checks on both 1.1 databases (an OPEN verdict passes) |
+| `make release` | the release: `signoff run --release` of both 1.1 configurations side by side, then the project's checks on the 1.1 sources and databases; it fails unless both give SIGNOFF PASS, and a run that passed on the same inputs is not repeated |
+| `make check-keep-power-frozen` | macro places, grid shapes and clock tree cells of both 1.1 databases against their 1.0 starts |
+| `make check-rebuild` | content fingerprints of the final databases against runs/rebuild_fingerprints.txt (`check-rebuild-test` plants a moved cell, a wire stub and a GDS shape; `record-rebuild` writes the record) |
 | `make model` | the Murphi models of the corner-turn protocol (rumur, a few minutes, outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
-The release runs are `signoff run signoff/oamaru_tdi.toml --release` and
-`signoff run signoff/oamaru_tdi_eco125.toml --release`, each after a
-`--record` run of its configuration, since a release compares its figures
-with runs/signoff.csv.
+The release runs of 1.0 were `signoff run signoff/oamaru_tdi.toml
+--release` and `signoff run signoff/oamaru_tdi_eco125.toml --release`, each
+after a `--record` run of its configuration, since a release compares its
+figures with runs/signoff.csv. Release 1.1 is `make signoff-keep-power`
+(the records), then `make release`.
+
+A clean build takes longer than one working session, so every stage is
+redone only when the content of its inputs changes, and `make` or `make
+release` run again in a later session resume from the last finished stage,
+as long as `build/` is kept. The clean rebuild on 2026-12-21 took these
+times on the 15-core machine at 8 flow threads, with other jobs beside it
+(runs/stage_times.csv):
+
+| Part | Minutes |
+|---|---|
+| Synthesis, floorplan and placement | 12 |
+| Clock tree | 12 |
+| Global route with its repair | 54 |
+| Detailed route, antenna repair and fill | 58 |
+| Final database, extraction, GDS and reports | 12 |
+| Timing rounds `eco`, `eco_size`, `eco_size2` | 51, 46, 37 |
+| 125 MHz round `eco125_1` | 43 (beside `keep_power`) |
+| Functional ECO `keep_power` | 38 (the round 26, final report and GDS 4, reports 8) |
+| A whole sign-off run | about 50 (about 20 with `--release`) |
+
+So the 1.0 base takes about 4 h 40 min, the 125 MHz round and the 1.1
+databases follow it one after another, and only the two 1.1 sign-off runs
+are run side by side.
 
 The project needs the installed tools of the machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
