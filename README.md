@@ -75,7 +75,10 @@ begins "Release 1.0". The two signed-off databases were built from the flow
 of commit 8ec10e7, and later commits changed only the list of 125 MHz
 rounds (one, `eco125_1`), the 125 MHz configuration's round name and
 documents, so `make` rebuilds the same databases. The release runs of both configurations passed
-on them.
+on them. A clean rebuild on 2026-12-21 gave the base's signed-off database
+byte for byte and the 125 MHz round with the same flow figures, and `make
+check-rebuild` holds both final databases to the content fingerprints of
+that rebuild in runs/rebuild_fingerprints.txt (runs/eco_size.rst).
 
 `make signoff` was not run as one command for these figures. Its parts were
 run one at a time on the same databases: `make flow-eco` and `make
