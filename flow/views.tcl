@@ -4,17 +4,9 @@
 # and VIEWS_DIR. Each corner needs a session of its own, because with several
 # corners loaded the timing model of the fast corner took the slow delays.
 
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set macro_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram_master
-set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+source [file join [file dirname [info script]] views_corners.tcl]
 set corner $::env(VIEWS_CORNER)
-set suffix [dict get {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-} $corner]
-read_liberty ${cells}_[lindex $suffix 0].lib
-read_liberty ${macro_views}_[lindex $suffix 1].lib
+views_read_liberty $corner
 read_db $::env(VIEWS_ODB)
 
 # Constraints
@@ -28,24 +20,9 @@ set_clock_groups -asynchronous -group core_clk -group apb_clk
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-# The nominal extraction, its capacitance scaled to the corner's RC as
-# sign-off reads it (maximum RC at slow, minimum at fast), in a copy
-set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
-set spef_in [open $::env(VIEWS_SPEF)]
-set spef_copy $::env(VIEWS_DIR)/[file rootname [file tail $::env(VIEWS_SPEF)]]_$corner.spef
-set spef_out [open $spef_copy w]
-set unit_lines 0
-for {set n 0} {$n < 40 && [gets $spef_in line] >= 0} {incr n} {
-    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
-        incr unit_lines
-    }
-    puts $spef_out $line
-}
-fcopy $spef_in $spef_out
-close $spef_in
-close $spef_out
-if {$unit_lines != 1} { error "$::env(VIEWS_SPEF): $unit_lines *C_UNIT lines in its header, expected one" }
+
+# The nominal extraction, scaled to the corner's RC
+set spef_copy [views_scaled_spef $::env(VIEWS_SPEF) $corner $::env(VIEWS_DIR)]
 read_spef $spef_copy
 file delete $spef_copy
 
