@@ -581,11 +581,12 @@ Hand-off views
 --------------
 
 ``make flow-views`` writes the views of each revision into a separate folder
-(``views_rule`` in ``flow/backend.mk``, ``flow/views.tcl``):
+(``views_revision`` in ``flow/views.mk``, ``flow/views.tcl``,
+``flow/views_sdc.tcl``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 12 34
+   :widths: 24 34 12 30
 
    * - Folder
      - Database
@@ -594,11 +595,19 @@ Hand-off views
    * - ``build/views/120mhz/``
      - The base, variant ``eco_size2``
      - 8.333 ns
-     - 120 MHz revision
+     - 120 MHz revision, release 1.0
    * - ``build/views/125mhz/``
      - The last 125 MHz round (``ECO125_LAST``, now ``eco125_1``)
      - 8.0 ns
-     - 125 MHz revision
+     - 125 MHz revision, release 1.0
+   * - ``build/views/keep_power/``
+     - Variant ``keep_power``
+     - 8.333 ns
+     - 120 MHz revision, release 1.1
+   * - ``build/views/keep_power125/``
+     - Variant ``keep_power125``
+     - 8.0 ns
+     - 125 MHz revision, release 1.1
 
 .. list-table::
    :header-rows: 1
@@ -619,13 +628,13 @@ Hand-off views
      - Verilog netlist of the layout, with the scan chains
    * - ``oamaru_tdi.spef``
      - The flow's nominal extraction of the final database
-   * - ``oamaru_tdi_clocks.sdc``, ``oamaru_tdi_ports.sdc``, ``func.sdc``,
-       ``shift.sdc``
-     - Copies of the block's constraints
-   * - ``core_period.sdc``
-     - Sets ``::CORE_PERIOD`` to the folder's core period (8.333 or 8.0)
-   * - ``views_slow.log``, ``views_typ.log``, ``views_fast.log``
-     - The log of each corner's session
+   * - ``oamaru_tdi_func.sdc``, ``oamaru_tdi_shift.sdc``
+     - The block's constraints for each mode, standing alone: clocks,
+       uncertainties, case analysis and exceptions as in the project's SDC,
+       and the port budgets written out with their numbers and reference
+       pins as the project's SDC computes them on this database and period
+   * - ``views_*.log``
+     - The log of each session
 
 Each Liberty model is written in a separate openroad session, because with
 several corners loaded in one session the fast model took the slow delays.
@@ -660,17 +669,18 @@ at 20 ns as asynchronous clock groups, with ``scan_en`` and ``test_mode`` at
 they are not counted into the arcs. The abstract LEF and the netlist are
 written once, in the slow session.
 
-To read the block's SDC at the top level, source ``core_period.sdc`` first
-and then ``func.sdc`` or ``shift.sdc`` from the same folder. Note that
-``oamaru_tdi_ports.sdc`` sources the sign-off tool's SDC helpers (``source
-/opt/signoff/sdc.tcl``), so the session needs that file, and that a
-``CORE_PERIOD`` in the environment overrides ``core_period.sdc``.
-
-This section was written from ``flow/backend.mk`` and ``flow/views.tcl``.
-Both folders were built by ``make flow-views`` from the databases of commit
-8ec10e7. Of their files, only the listing and one arc of the slow and fast
-models of the 125 MHz folder were read (``est_valid``, 3.33 to 4.64 ns at
-the slow corner against 1.46 to 1.99 ns at the fast one).
+The stand-alone SDC files need no other file and no tool's helpers, so the
+top can read them directly. ``make check-views`` checks each folder: the
+files are read by a plain Tcl reader that knows only SDC commands, both SDC
+files time every port path to within 1 ps of the project's SDC at the three
+corners in one session, and each Liberty model is compared with flat timing
+of its database at its corner (IQ inputs to registers, registers to the
+estimate outputs, APB in both directions, and the insertion delay of
+``clk`` and ``pclk``) to within 10 ps. ``make check-views-test`` sees the
+comparisons fail on a budget moved by 10 ps and on the fast model checked
+against slow timing. On the rebuilt 1.0 databases (``eco_size2`` and
+``eco125_1``, 2026-12-21) both comparisons passed for both revisions. The
+1.1 folders are built once their databases exist.
 
 Open items
 ----------
