@@ -121,8 +121,10 @@ Open, and weaknesses found on the way:
 - The flow SDC leaves scan_en free, so the flow's repairs also work on scan
   paths that sign-off's functional mode does not time at the core period.
 - `constraints/oamaru_tdi_ports.sdc` sources the sign-off command's
-  `sdc.tcl` for the registers' mean clock arrival, so a top that reads the
-  block's SDC needs that file (doc/integration.rst).
+  `sdc.tcl` for the registers' mean clock arrival. The views now carry SDC
+  files per mode that stand alone, with the budgets written out, and `make
+  check-views` holds them and the Liberty models to the database
+  (doc/integration.rst, Hand-off views).
 - Mutants 6, 16, 21, 90 and 99 survive, each with the test that was tried
   and why it cannot kill them (runs/mutants.rst).
 
@@ -174,8 +176,10 @@ databases, and the frozen design's files stay as they are:
 Closed for 1.1: the specification, both patches, the 1.1 netlist, the
 bench, coverage and mutants on the patched sources, the ECO script and its
 trial on the base's first routed database (runs/functional_eco.rst), the
-stand-alone SDC and the model check of the views, the rebuild check, and
-the release target.
+`keep_power` database with setup, hold, equivalence and `[frozen]` passed
+by sign-off runs with `--only`, the stand-alone SDC and the model check of
+the views (run on the 1.0 databases), the rebuild check, and the release
+target.
 
 Open for 1.1:
 - Neither 1.1 database has had a whole sign-off run, so neither is signed
@@ -217,6 +221,7 @@ Other targets:
 | `make signoff-keep-power` | a whole `--record` run of both 1.1 configurations, one after the other, and the project's checks on both 1.1 databases (an OPEN verdict passes) |
 | `make release` | the release: `signoff run --release` of both 1.1 configurations side by side, then the project's checks on the 1.1 sources and databases; it fails unless both give SIGNOFF PASS, and a run that passed on the same inputs is not repeated |
 | `make check-keep-power-frozen` | macro places, grid shapes and clock tree cells of both 1.1 databases against their 1.0 starts |
+| `make check-views` | each views folder's stand-alone SDC against the project's SDC (port paths within 1 ps) and its Liberty models against flat timing (within 10 ps); `check-views-test` plants a moved budget and a model of the wrong corner |
 | `make check-rebuild` | content fingerprints of the final databases against runs/rebuild_fingerprints.txt (`check-rebuild-test` plants a moved cell, a wire stub and a GDS shape; `record-rebuild` writes the record) |
 | `make model` | the Murphi models of the corner-turn protocol (rumur, a few minutes, outside CI) |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
