@@ -682,6 +682,17 @@ against slow timing. On the rebuilt 1.0 databases (``eco_size2`` and
 ``eco125_1``, 2026-12-21) both comparisons passed for both revisions. The
 1.1 folders are built once their databases exist.
 
+Note that the models hold no on-chip variation: ``write_timing_model`` sets
+the derates aside, so the comparison leaves them out on both sides. Timed
+once with the 5% derates kept (``eco_size2``, by hand, outside the check),
+flat timing read input setup 287, 179 and 119 ps worse than the models at
+the slow, typical and fast corners, input hold up to 151, 97 and 68 ps
+worse, and the IQ and estimate outputs about 223, 144 and 100 ps better. On
+the base database before its timing rounds the fast corner's IQ input hold
+was -0.044 ns flat and +0.020 ns with the model. A top that times the block
+from these models must therefore keep that much hold margin at the block's
+inputs.
+
 Open items
 ----------
 

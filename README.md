@@ -125,6 +125,9 @@ Open, and weaknesses found on the way:
   files per mode that stand alone, with the budgets written out, and `make
   check-views` holds them and the Liberty models to the database
   (doc/integration.rst, Hand-off views).
+- The views' Liberty models hold no on-chip variation, so at the block's
+  inputs they read hold up to about 150 ps better than flat timing with
+  the 5% derates (doc/integration.rst, Hand-off views).
 - Mutants 6, 16, 21, 90 and 99 survive, each with the test that was tried
   and why it cannot kill them (runs/mutants.rst).
 
