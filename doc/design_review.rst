@@ -305,3 +305,34 @@ work on the change.
        intermediate rounds is no longer written.
      - runs/stage_times.csv (the wall time of each stage of a clean run),
        ``make release``
+
+The first whole sign-off run of ``keep_power`` found a sixth fault, which
+the review had not named. It failed ``electrical``, and the ECO round was
+built again with the fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A new cell's input tied to a net of the frozen netlist can take that
+       net's driver past Liberty's fanout limit of 8 (``_64399_/Y`` and the
+       reset buffer ``place17067/X`` drove 9), and a new cell tied to an
+       input port's net meets the port without its buffer
+       (``apb_wdata[1]``, sign-off's ``port_buffers``). The flow's stage
+       report counts slew and capacitance, not fanout.
+     - high
+     - Every input that the patch ties to a net of the frozen netlist goes
+       through ``eco_load_net`` in ``flow/eco_function.tcl``: the net
+       itself where it has room, or else an equal net up or down its tree
+       of non-inverting buffers, and an input port's net always through
+       its buffer. Before routing, the round stops with FLW-0891 if any
+       changed net drives more than 8 loads or a port meets logic
+       unbuffered.
+     - ``eco_load_copies.txt`` of each round (three pins take a buffered
+       copy), ``make check-eco-fanout-test`` (a patch with one load too
+       many stops with FLW-0891), and sign-off's ``electrical`` on both
+       1.1 databases (runs/functional_eco.rst)

@@ -49,6 +49,8 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
+set ::eco_pins_before $pins_before
+set ::eco_copies {}
 
 # Source port of a clock pin through buffers and inverters only, as
 # scan_stitch.tcl traces it; a clock gate on the way gives ""
@@ -121,6 +123,77 @@ proc eco_port_net {name} {
     return [$bterm getNet]
 }
 
+# Fanout as Liberty's limit counts it: the input pins and output ports that
+# a net drives, antenna diodes left out. The limit is max_fanout of the
+# kit's cells, 8.
+set ::eco_max_fanout 8
+proc eco_fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} continue
+        incr count
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    return $count
+}
+
+proc eco_input_port_net {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    return 0
+}
+
+# A net of the frozen netlist that carries the same signal as $net and can
+# take one more load within the fanout limit: $net itself, or a net joined
+# to it through non-inverting buffers (sg13g2_buf_*) up or down its buffer
+# tree, the fewest buffers away first and by name among equals. An input
+# port's net is never loaded directly: the port's buffer stands between it
+# and any logic. Nets that the change creates are taken as they are.
+proc eco_load_net {net} {
+    if {![dict exists $::eco_pins_before [$net getName]]} { return $net }
+    set queue [list $net]
+    set seen [list [$net getName]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue candidate]
+        if {![eco_input_port_net $candidate] && [$candidate getSigType] ne "CLOCK"
+            && [eco_fanout $candidate] < $::eco_max_fanout} {
+            return $candidate
+        }
+        set next {}
+        foreach iterm [$candidate getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            set other [$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "X"}]]
+            if {$other eq "NULL" || [$other getNet] eq "NULL"} continue
+            set other_net [$other getNet]
+            if {[$other_net getSigType] eq "CLOCK" || [lsearch -exact $seen [$other_net getName]] >= 0} continue
+            lappend next [list [$other_net getName] $other_net]
+        }
+        foreach entry [lsort -index 0 $next] {
+            lappend seen [lindex $entry 0]
+            lappend queue [lindex $entry 1]
+        }
+    }
+    utl::error FLW 890 "ECO: no net equal to [$net getName] with room for another load"
+}
+
+# Connect an input pin to a net of the frozen netlist through eco_load_net,
+# and log where a buffered copy stands in
+proc eco_connect_input {iterm net} {
+    set load_net [eco_load_net $net]
+    if {$load_net ne $net} {
+        set where "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend ::eco_copies [list $where [$net getName] [eco_fanout $net] [$load_net getName] [eco_fanout $load_net]]
+        puts "ECO: $where takes [$load_net getName] ([eco_fanout $load_net] loads), a buffered copy of\
+            [$net getName] ([eco_fanout $net] loads)"
+    }
+    $iterm connect $load_net
+}
+
 proc eco_net {name} {
     if {[$::eco_block findNet $name] ne "NULL"} { utl::error FLW 876 "ECO: net $name exists" }
     return [odb::dbNet_create $::eco_block $name]
@@ -133,7 +206,11 @@ proc eco_gate {name master connections} {
     foreach {pin net} $connections {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { utl::error FLW 878 "ECO: $master has no pin $pin" }
-        $iterm connect $net
+        if {[$iterm isInputSignal]} {
+            eco_connect_input $iterm $net
+        } else {
+            $iterm connect $net
+        }
     }
     lappend ::eco_added $inst
     return $inst
@@ -160,8 +237,12 @@ proc eco_reconnect {name pin net} {
     set old [$iterm getNet]
     set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
     $iterm disconnect
-    $iterm connect $net
-    lappend ::eco_reconnected [list $name $pin $old_name [$net getName]]
+    if {[$iterm isInputSignal]} {
+        eco_connect_input $iterm $net
+    } else {
+        $iterm connect $net
+    }
+    lappend ::eco_reconnected [list $name $pin $old_name [[$iterm getNet] getName]]
 }
 
 proc eco_remove {name pattern} {
@@ -382,7 +463,7 @@ foreach entry $::eco_flops {
     [$best findITerm SCD] disconnect
     [$inst findITerm SCD] connect $scan_net
     [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
-    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    eco_connect_input [$inst findITerm SCE] [[$best findITerm SCE] getNet]
     lappend ::eco_reconnected [list [$best getName] SCD [$scan_net getName] [[[$inst findITerm Q] getNet] getName]]
     puts $scan_file [format "%s %s ahead_of %s %.1f" [$inst getName] $domain [$best getName] \
                          [ord::dbu_to_microns [expr {round($best_distance)}]]]
@@ -390,6 +471,32 @@ foreach entry $::eco_flops {
 close $scan_file
 global_connect
 check_placement -verbose
+
+# Every net whose pins changed stays within the fanout limit, and no input
+# port's net reaches a new load without its buffer
+set over {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    if {[eco_fanout $net] > $::eco_max_fanout} { lappend over "$name ([eco_fanout $net] loads)" }
+    if {[eco_input_port_net $net]} {
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^sg13g2_(buf_|antennanp)} $master]} {
+                lappend over "$name (input port net into [[$iterm getInst] getName], a $master)"
+            }
+        }
+    }
+}
+if {[llength $over] > 0} {
+    utl::error FLW 891 "ECO: [llength $over] changed nets over the fanout limit of $::eco_max_fanout\
+        or loaded at a port: [join $over {, }]"
+}
+set copies_file [open $::env(REPORTS_DIR)/eco_load_copies.txt w]
+puts $copies_file "# pin net_asked loads_before net_taken its_loads_before"
+foreach entry $::eco_copies { puts $copies_file [join $entry { }] }
+close $copies_file
 
 # The clock tree is unchanged, apart from the new sinks
 if {[eco_clock_tree $block] ne $clock_tree_before} {

@@ -105,7 +105,7 @@ KEEP_POWER_RESULTS = build/flow_backend/results/ihp-sg13g2/oamaru_tdi
 # file, then the project's own checks. An OPEN verdict passes here.
 signoff-keep-power: flow-keep-power flow-keep-power125 keep-power-synth
 	for config in $(KEEP_POWER_CONFIGS); do \
-		signoff run signoff/$$config.toml --record --out build/signoff/$$config || true; \
+		signoff run signoff/$$config.toml --record -j 8 --out build/signoff/$$config || true; \
 	done
 	$(MAKE) keep-power-checks
 	$(PYTHON) scripts/signoff_verdicts.py PASS,OPEN $(foreach config,$(KEEP_POWER_CONFIGS),build/signoff/$(config)/report.json)
@@ -123,6 +123,8 @@ release: flow-keep-power flow-keep-power125 keep-power-synth
 release_inputs = signoff/$(1).toml $(KEEP_POWER_NETLIST) $(KEEP_POWER_STAMPS)/keep_power_source.sha runs/signoff.csv \
 	$(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/$(1).toml) \
 	$(KEEP_POWER_RESULTS)/$(2)/6_final.odb $(KEEP_POWER_RESULTS)/$(2)/6_final.gds
+# Cores for each of the two release runs that go side by side
+RELEASE_JOBS ?= 7
 release-oamaru_tdi_keep_power: CONFIG_INPUTS = $(call release_inputs,oamaru_tdi_keep_power,$(KEEP_POWER_LAST))
 release-oamaru_tdi_keep_power125: CONFIG_INPUTS = $(call release_inputs,oamaru_tdi_keep_power125,$(KEEP_POWER125_LAST))
 release-%:
@@ -130,7 +132,7 @@ release-%:
 	if [ -f build/signoff/$*_release.passed ] && [ "$$(cat build/signoff/$*_release.passed)" = "$$hash" ]; then \
 		echo "release: $* passed on these inputs before"; exit 0; fi; \
 	rm -f build/signoff/$*_release.passed; \
-	signoff run signoff/$*.toml --release --out build/signoff/$*_release; \
+	signoff run signoff/$*.toml --release -j $(RELEASE_JOBS) --out build/signoff/$*_release; \
 	$(PYTHON) scripts/signoff_verdicts.py PASS build/signoff/$*_release/report.json || exit 1; \
 	mkdir -p build/signoff && echo "$$hash" > build/signoff/$*_release.passed
 
@@ -165,3 +167,23 @@ check-keep-power-bench:
 	test "$$(grep -c 'fail run/' $(KEEP_POWER_BENCH_TEST)/signoff.log)" = 2
 	grep -q 'fail run/test=config: ' $(KEEP_POWER_BENCH_TEST)/signoff.log
 	grep -q 'fail run/test=registers: ' $(KEEP_POWER_BENCH_TEST)/signoff.log
+
+# The functional ECO's own fanout and port-buffer check, seen to fail once:
+# eco/keep_power/fanout_over.tcl loads the full core reset net past
+# eco_load_net, and flow/eco_function.tcl must stop with FLW-0891 before it
+# routes. Needs the base's final database; not part of CI.
+.PHONY: check-eco-fanout-test
+ECO_FANOUT_TEST = keep_power_fanout_test
+check-eco-fanout-test: $(BACKEND_STAMPS)/eco_size2.done
+	$(backend_config)
+	rm -rf $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST) $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)
+	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST) $(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST) \
+		$(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco_size2/6_final.odb $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/eco_input.odb
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco_size2/6_1_fill.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/eco_input.sdc
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/eco_size2/6_final.spef $(BACKEND_BUILD)/results/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/eco_input.spef
+	! ECO_PATCH=$(abspath eco/keep_power/fanout_over.tcl) \
+		$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_FANOUT_TEST) RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=eco run \
+		> $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/make.log 2>&1
+	grep 'FLW-0891' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/eco.log
+	@echo "check-eco-fanout-test: the over-full net stopped the ECO, as it must"

@@ -12,6 +12,9 @@
 set ctrl_write [eco_pin_net _69263_ Y sg13g2_nor2_*]
 set apb_reset [eco_pin_net {u_regs.enable$_DFFE_PN1P_} RESET_B sg13g2_sdfrbp*]
 set keep_power_d [eco_net eco_keep_power_d]
+# eco_gate joins the hold multiplexer to the port's input buffer, not to
+# the port, and takes a buffered copy of any net that has no room for a
+# load (flow/eco_function.tcl, eco_load_net).
 set keep_power [eco_flop {u_regs.keep_power$_DFFE_PN0P_} pclk $keep_power_d u_regs.keep_power $apb_reset]
 eco_gate eco_keep_power_hold sg13g2_mux2_1 [list A0 $keep_power A1 [eco_port_net apb_wdata\[1\]] S $ctrl_write X $keep_power_d]
 
