@@ -65,6 +65,10 @@ if {$break eq "macro"} {
             if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} continue
             set bigger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
             if {$bigger eq "NULL"} continue
+            # The timing rounds leave the tree's cells dont_touch, which
+            # the database holds against a new master. This session only
+            # dumps, so the planted fault is never written back.
+            $inst setDoNotTouch 0
             $inst swapMaster $bigger
             puts stderr "planted: clock buffer [$inst getName] $master -> [$bigger getName]"
             set done 1
