@@ -571,11 +571,11 @@ they are. What changes for the top:
 - six flip-flops are added, each a new sink on a leaf of its own clock's
   tree. Two are in the ``pclk`` domain and join chain 7 (197 flip-flops),
   and four are in the ``clk`` domain and join chains 0 to 6 (894 to 897
-  each). These lengths were read on the trial database of the ECO;
+  each), as the scan shift check traced them on both 1.1 databases;
 - the timing models, netlist, SPEF and GDS of the 1.1 databases replace
   those of 1.0. They are built by the same views rule, in the folders
   ``build/views/keep_power/`` (8.333 ns) and ``build/views/keep_power125/``
-  (8.0 ns), once the 1.1 databases are built.
+  (8.0 ns).
 
 Hand-off views
 --------------
