@@ -187,3 +187,17 @@ check-eco-fanout-test: $(BACKEND_STAMPS)/eco_size2.done
 		> $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/make.log 2>&1
 	grep 'FLW-0891' $(BACKEND_BUILD)/logs/ihp-sg13g2/oamaru_tdi/$(ECO_FANOUT_TEST)/eco.log
 	@echo "check-eco-fanout-test: the over-full net stopped the ECO, as it must"
+
+# runs/functional_eco.csv, from sign-off's reports: the 1.0 databases'
+# slack (--only slack) before, the whole --record runs of the 1.1 databases
+# (make signoff-keep-power) after, and each ECO round's own reports.
+# RECORD_COMMIT names the commit whose scripts built the 1.1 databases.
+.PHONY: record-keep-power
+KEEP_POWER_START_CELLS = 48763
+RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+record-keep-power:
+	signoff run signoff/oamaru_tdi.toml --only slack -j 2 --out build/signoff/before_120
+	signoff run signoff/oamaru_tdi_eco125.toml --only slack -j 2 --out build/signoff/before_125
+	$(PYTHON) scripts/functional_eco_record.py runs/functional_eco.csv \
+		keep_power=$(KEEP_POWER_START_CELLS),build/signoff/before_120/report.json,build/signoff/oamaru_tdi_keep_power/report.json,$(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(KEEP_POWER_LAST),$(RECORD_COMMIT) \
+		keep_power125=$(KEEP_POWER_START_CELLS),build/signoff/before_125/report.json,build/signoff/oamaru_tdi_keep_power125/report.json,$(BACKEND_BUILD)/reports/ihp-sg13g2/oamaru_tdi/$(KEEP_POWER125_LAST),$(RECORD_COMMIT)

@@ -318,3 +318,117 @@ Scan chains after the change (``scripts/check_scan.sh`` on both databases):
 chains 0 to 6 of ``clk`` are 896, 897, 897, 896, 895, 897 and 894 flops
 long, chain 7 of ``pclk`` is 197, and the shift passed through all eight on
 both.
+
+Sign-off
+--------
+
+Whole ``signoff run ... --record`` runs of both 1.1 configurations
+(``signoff/oamaru_tdi_keep_power.toml`` and
+``signoff/oamaru_tdi_keep_power125.toml``) on the databases above, from
+commit ae68a16, side by side at 7 cores each (2026-12-21, 74 minutes
+each), both SIGNOFF PASS with 30 checks passed. "Before" is ``signoff run
+... --only slack`` on the 1.0 databases (``signoff/oamaru_tdi.toml`` on
+``eco_size2``, ``signoff/oamaru_tdi_eco125.toml`` on ``eco125_1``), the same
+day. Functional mode; ``runs/functional_eco.csv`` holds the same figures,
+written by ``scripts/functional_eco_record.py`` (``make record-keep-power``)
+from these reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz before (``eco_size2``)
+     - 120 MHz after (``keep_power``)
+     - 125 MHz before (``eco125_1``)
+     - 125 MHz after (``keep_power125``)
+   * - Core period
+     - 8.333 ns
+     - 8.333 ns
+     - 8.0 ns
+     - 8.0 ns
+   * - Setup WNS / TNS, slow corner
+     - +0.242 / 0 ns
+     - +0.240 / 0 ns
+     - +0.033 / 0 ns
+     - +0.033 / 0 ns
+   * - Hold WNS, slow corner
+     - +0.074 ns
+     - +0.074 ns
+     - +0.073 ns
+     - +0.073 ns
+   * - Hold WNS, fast corner
+     - +0.031 ns
+     - +0.031 ns
+     - +0.031 ns
+     - +0.031 ns
+   * - ``[frozen]`` (ports, pins, pin order, outline, clock tree)
+     - n/a
+     - 0 changes
+     - n/a
+     - 0 changes
+   * - Added, removed, resized, moved
+     - n/a
+     - 21, 1, 0, 0
+     - n/a
+     - 21, 1, 0, 0
+   * - Added and moved, share of 48,763 (goal at most 0.5%)
+     - n/a
+     - 0.043%
+     - n/a
+     - 0.043%
+   * - Nets routed again (sign-off's count)
+     - n/a
+     - 132
+     - n/a
+     - 125
+   * - Equivalence with the 1.1 netlist; RTL against it
+     - n/a
+     - ``equiv`` 6 of 6, ``rtl`` 6 of 6
+     - n/a
+     - ``equiv`` 6 of 6, ``rtl`` 6 of 6
+   * - Power, typical corner, workload run
+     - 65.09 mW
+     - 65.12 mW
+     - 67.67 mW
+     - 67.70 mW
+   * - Verdict
+     - (release 1.0: SIGNOFF PASS)
+     - SIGNOFF PASS
+     - (release 1.0: SIGNOFF PASS)
+     - SIGNOFF PASS
+
+Sign-off counts more nets routed again than the round's 49, since it
+compares every net's wires with the start and the router also reshapes
+wires of some neighbours; ``[frozen]`` does not hold wires.
+
+The project's own checks on both 1.1 databases (``make keep-power-checks``,
+2026-12-21) passed: the four-state reset simulation on the patched RTL, the
+layout check, the scan shift through all eight chains, and the frozen
+comparison with each start (8 macros, 9,147 grid shapes and 2,321 clock
+tree cells as they were). Its planted faults were found: a cut chain, and
+a moved macro, a cut strap and a resized clock buffer on ``keep_power``.
+The last of these first failed to plant, since the timing rounds leave the
+tree's cells dont_touch; ``scripts/frozen_dump.tcl`` now clears that in its
+own session before it resizes the buffer.
+
+Release runs
+~~~~~~~~~~~~
+
+``make release`` from commit 12da67f (2026-12-21) ran ``signoff run
+signoff/oamaru_tdi_keep_power.toml --release`` and ``signoff run
+signoff/oamaru_tdi_keep_power125.toml --release`` side by side at 7 cores
+each (24 minutes), then the project's checks above, and passed. From the
+runs' output:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1425 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS oamaru_tdi_keep_power: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS oamaru_tdi_keep_power125: 31 passed; not applicable: rebuilt, levels, faults
+   build/signoff/oamaru_tdi_keep_power_release/report.json: SIGNOFF PASS
+   build/signoff/oamaru_tdi_keep_power125_release/report.json: SIGNOFF PASS
+
+Both release runs gave the figures of the recorded runs: setup +0.2397 and
++0.0326 ns, hold +0.0314 and +0.0308 ns, ``eco_changed_pct`` 0.043.

@@ -283,6 +283,24 @@ the run says otherwise. Area is the placed design's cell and macro area.
      - 0.000
      - +0.032 (signoff, fast corner)
      - 0
-     - 0 router violations; equiv, rtl, frozen passed; whole sign-off not run
+     - 0 router violations; equiv, rtl, frozen passed (--only); the first whole sign-off run (deb8e21) failed electrical: two nets at fanout 9, a port without its buffer
+     - 2.080
+     - functional_eco.rst
+   * - Functional ECO ``keep_power`` again, with buffered copies for full nets (ae68a16)
+     - GDS after the change
+     - +0.240 (flow and signoff alike)
+     - 0.000
+     - +0.031 (signoff, fast corner)
+     - 0
+     - 0 router violations; whole sign-off run SIGNOFF PASS (--record)
+     - 2.080
+     - functional_eco.rst
+   * - Functional ECO ``keep_power125`` on ``eco125_1`` (ae68a16), at 8.0 ns
+     - GDS after the change
+     - +0.033 at 8.0 ns (flow and signoff alike)
+     - 0.000
+     - +0.031 (signoff, fast corner)
+     - 0
+     - 0 router violations; whole sign-off run SIGNOFF PASS (--record)
      - 2.080
      - functional_eco.rst

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Write runs/functional_eco.csv from the sign-off reports and the round's own reports.
 
-Usage: functional_eco_record.py OUT.csv REVISION=START_CELLS,BEFORE.json,AFTER.json,REPORTS_DIR [...]
+Usage: functional_eco_record.py OUT.csv REVISION=START_CELLS,BEFORE.json,AFTER.json,REPORTS_DIR,COMMIT [...]
 
 For each revision, BEFORE.json is a sign-off report of its release 1.0
 database (a whole run or one with --only slack) and AFTER.json the whole
 sign-off run of its release 1.1 database. REPORTS_DIR is the functional ECO
-round's report folder, with eco_changes.txt (written by flow/eco_function.tcl)
-and eco_clock_report.txt (flow/eco_clock_report.tcl). The row gives setup
+round's report folder, with eco_changes.txt and eco_load_copies.txt (written
+by flow/eco_function.tcl) and eco_clock_report.txt (flow/eco_clock_report.tcl).
+COMMIT is the commit whose scripts built the database and from which the
+sign-off run was made. The row gives setup
 WNS and TNS at the slow corner and hold WNS at the slow and fast corners
 (functional mode) before and after, sign-off's [frozen] figures against the
 start, their share of the start's instances, what the patch itself added,
-removed and reconnected, the new flip-flops' clock leaves, the equivalence
+removed and reconnected, the inputs that took a buffered copy of a full
+net, the new flip-flops' clock leaves, the equivalence
 result and the verdict. A missing file, figure or item stops the script
 with an error: nothing is written as zero or left blank.
 """
@@ -100,6 +103,19 @@ def patch(reports_dir):
     return counts
 
 
+def copies(reports_dir):
+    path = f"{reports_dir}/eco_load_copies.txt"
+    try:
+        with open(path) as handle:
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        sys.exit(f"{path}: {error}")
+    for words in lines:
+        if len(words) != 5:
+            sys.exit(f"{path}: unparsed line: {' '.join(words)}")
+    return len(lines)
+
+
 def clocks(reports_dir):
     path = f"{reports_dir}/eco_clock_report.txt"
     try:
@@ -120,9 +136,11 @@ def clocks(reports_dir):
 
 def row(revision, argument):
     parts = argument.split(",")
-    if len(parts) != 4:
-        sys.exit(f"{revision}: expected START_CELLS,BEFORE.json,AFTER.json,REPORTS_DIR")
-    start_cells, before_path, after_path, reports_dir = parts
+    if len(parts) != 5:
+        sys.exit(f"{revision}: expected START_CELLS,BEFORE.json,AFTER.json,REPORTS_DIR,COMMIT")
+    start_cells, before_path, after_path, reports_dir, commit = parts
+    if not re.fullmatch(r"[0-9a-f]{7,40}", commit):
+        sys.exit(f"{revision}: {commit} is not a commit")
     before = load(before_path)
     after = load(after_path)
     added = figure(after, "cells_added")
@@ -143,10 +161,12 @@ def row(revision, argument):
         "patch_removed": counts["removed"],
         "patch_pins_reconnected": counts["reconnected"],
         "antenna_diodes": counts["diodes"],
+        "inputs_on_buffered_copy": copies(reports_dir),
     })
     entry.update(clocks(reports_dir))
     entry["equivalence"] = status(after, "equiv")
     entry["verdict"] = after["verdict"]
+    entry["commit"] = commit
     return entry
 
 

@@ -24,7 +24,9 @@ Both revisions are signed off: the base database passed `signoff run
 signoff/oamaru_tdi.toml --release` (SIGNOFF PASS, runs/eco_size.rst), and
 the 125 MHz round passed `signoff run signoff/oamaru_tdi_eco125.toml
 --release` (SIGNOFF PASS, runs/eco125_rounds.rst), both on databases built
-from commit 8ec10e7. Release 1.0 is marked in the Status section.
+from commit 8ec10e7. Release 1.0 is marked in the Status section. The
+table gives release 1.0; the figures of release 1.1 are in its own section
+below.
 
 | Target | Specification | 120 MHz base | 125 MHz revision | Run, commit |
 |---|---|---|---|---|
@@ -166,34 +168,59 @@ databases, and the frozen design's files stay as they are:
 
 | Target | Bar | `keep_power` (120 MHz) | `keep_power125` (125 MHz) | Run, commit |
 |---|---|---|---|---|
-| Bench on 1.1 | twelve runs pass | 12 of 12 (16 items) | same sources | `make function-keep-power`, 0ff08bb |
+| Bench on 1.1 | twelve runs pass | 12 of 12 (16 items) | same sources | `make function-keep-power`, 0ff08bb; whole sign-off runs below |
 | Extended runs on 1.0's RTL | fail | `config` and `registers` fail, the other ten pass | same bench | `make check-keep-power-bench`, 0ff08bb |
 | Coverage on 1.1 | 90% of lines and branches | 100% and 100% | same sources | `make function-keep-power`, 0ff08bb |
 | Mutants on 1.1 | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; no survivor on a changed line | same sources | runs/mutants.rst, 0ff08bb |
-| Equivalence with the 1.1 netlist and RTL | proved | `equiv` and `rtl` passed | not run | `--only equiv,rtl,frozen,slack,goals` on `keep_power`, 52318f7 |
-| Setup at the slow corner | slack >= 0 | +0.240 ns at 8.333 ns (1.0: +0.242) | not run | same run |
-| Hold | slack >= 0 | +0.032 ns (fast corner) | not run | same run |
-| Added and moved | at most 0.5% | 21 added, 0 moved, 1 removed (0.043% of 48,763), 125 nets rerouted | not run | same run (`[frozen]` passed) |
-| Full sign-off with the release bars | SIGNOFF PASS | not run | not run | `make release` |
+| Equivalence with the 1.1 netlist, RTL against it | proved | `equiv` 6 of 6, `rtl` 6 of 6 | the same | whole `--record` runs, ae68a16 |
+| Setup at the slow corner | slack >= 0 | +0.240 ns at 8.333 ns (1.0: +0.242) | +0.033 ns at 8.0 ns (1.0: +0.033) | the same runs |
+| Hold | slack >= 0 | +0.031 ns (fast corner) | +0.031 ns (fast corner) | the same runs |
+| Added and moved | at most 0.5% of 48,763 | 21 added, 0 moved, 1 removed: 0.043% | the same: 0.043% | the same runs (`[frozen]` 0 changes, goal `eco_changed_pct`) |
+| Power, typical corner | recorded | 65.12 mW | 67.70 mW | the same runs |
+| Frozen macros, grid and clock tree cells | as at the start | 8 macros, 9,147 shapes, 2,321 clock cells unchanged | the same | `make keep-power-checks`, 12da67f |
+| Scan shift, layout, reset simulation | pass | pass (chains 894 to 897 and 197) | pass | `make keep-power-checks`, 12da67f |
+| Views: stand-alone SDC, Liberty models | within 1 ps, 10 ps | 0.00 ps, 0.5 ps | 0.00 ps, 0.5 ps | `make flow-views` and `make check-views`, e8d9fb5 |
+| Full sign-off | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | whole runs, ae68a16 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) | `make release`, 12da67f |
+
+The patch is 21 cells with 6 flip-flops, one cell removed and 3 pins
+reconnected; seven of its inputs take a buffered copy of a net that had no
+room for another load, and 49 nets are routed again (runs/functional_eco.rst,
+runs/functional_eco.csv). Neither round needed a sizing round. The first
+build of `keep_power` failed sign-off's `electrical` check, since the patch
+had put a ninth load on two nets and tied a port to logic without its
+buffer; `flow/eco_function.tcl` now takes buffered copies and stops on any
+changed net over fanout 8, which `make check-eco-fanout-test` sees fail on a
+bad patch (doc/design_review.rst, Review of release 1.1).
 
 Closed for 1.1: the specification, both patches, the 1.1 netlist, the
-bench, coverage and mutants on the patched sources, the ECO script and its
-trial on the base's first routed database (runs/functional_eco.rst), the
-`keep_power` database with setup, hold, equivalence and `[frozen]` passed
-by sign-off runs with `--only`, the stand-alone SDC and the model check of
-the views (run on the 1.0 databases), the rebuild check, and the release
-target.
+bench, coverage and mutants on the patched sources, both 1.1 databases with
+whole sign-off runs that passed (`--record`), the record of the change, the
+project's checks on both databases, the stand-alone SDC and model check of
+the views of all four databases, the rebuild check, and the release target.
 
-Open for 1.1:
-- Neither 1.1 database has had a whole sign-off run, so neither is signed
-  off, and release 1.1 is not marked. The run of `keep_power` above had
-  `--only` and so ended FAIL in its goals check, which found no bench or
-  area figure; its `eco_changed_pct` was 0.043.
-- `keep_power125` was not built: its start, `eco125_1`, was rebuilt last
-  (setup +0.033 ns at 8.0 ns in the flow, as in 1.0) and the stage did not
-  fit in the session.
-- runs/functional_eco.csv (`scripts/functional_eco_record.py`) is written
-  from the whole sign-off runs of both databases and does not exist yet.
+Both 1.1 databases are signed off: `make release` ran `signoff run
+--release` of both configurations and the project's checks, and passed
+(runs/functional_eco.rst, Release runs). Release 1.1 is the commit tagged
+`v1.1`, the last one whose message begins "Release 1.1". Its databases
+were built by the scripts of commit ae68a16, which later commits leave
+unchanged, so `make flow-keep-power flow-keep-power125` on it rebuilds
+them. The 1.0 databases still rebuild the same (`make check-rebuild`
+passed on 2026-12-21), so 1.0's sign-off stands for them.
+
+Open for 1.1, and weaknesses found on the way:
+- The flow's stage reports count slew and capacitance misses but not
+  fanout. The functional ECO checks fanout on the nets that it changes
+  (FLW-0891), and sign-off's `electrical` check on the whole database is
+  what caught the first build's two nets at fanout 9.
+- `core_keep_power` and `beat_keep_power` lie 55 and 67 um from their
+  leaf's driver, beyond the 40 um aimed at, because the leaf with room
+  lies away from their logic; their latency is within 2 ps of the leaf's
+  other sinks.
+- The open items of 1.0 in the Status section hold for 1.1 too: the pin
+  channel logic, the free scan_en in the flow SDC, the views' Liberty
+  models without on-chip variation, and the five surviving mutants (runs/
+  mutants.rst also lists the 1.1 draw).
 
 ## Building and testing
 
@@ -223,6 +250,8 @@ Other targets:
 | `make flow-keep-power`, `make flow-keep-power125` | the functional ECO of release 1.1 on the base (`eco_size2`) and on the 125 MHz round (`eco125_1`), variants `keep_power` and `keep_power125` |
 | `make signoff-keep-power` | a whole `--record` run of both 1.1 configurations, one after the other, and the project's checks on both 1.1 databases (an OPEN verdict passes) |
 | `make release` | the release: `signoff run --release` of both 1.1 configurations side by side, then the project's checks on the 1.1 sources and databases; it fails unless both give SIGNOFF PASS, and a run that passed on the same inputs is not repeated |
+| `make record-keep-power` | runs/functional_eco.csv from sign-off's reports: `--only slack` on both 1.0 databases, the whole 1.1 runs and each round's own reports |
+| `make check-eco-fanout-test` | the functional ECO's own fanout and port-buffer check, which must stop a patch with one load too many (FLW-0891); needs the base database |
 | `make check-keep-power-frozen` | macro places, grid shapes and clock tree cells of both 1.1 databases against their 1.0 starts |
 | `make check-views` | each views folder's stand-alone SDC against the project's SDC (port paths within 1 ps) and its Liberty models against flat timing (within 10 ps); `check-views-test` plants a moved budget and a model of the wrong corner |
 | `make check-rebuild` | content fingerprints of the final databases against runs/rebuild_fingerprints.txt (`check-rebuild-test` plants a moved cell, a wire stub and a GDS shape; `record-rebuild` writes the record) |
@@ -233,7 +262,7 @@ The release runs of 1.0 were `signoff run signoff/oamaru_tdi.toml
 --release` and `signoff run signoff/oamaru_tdi_eco125.toml --release`, each
 after a `--record` run of its configuration, since a release compares its
 figures with runs/signoff.csv. Release 1.1 is `make signoff-keep-power`
-(the records), then `make release`.
+(the records), `make record-keep-power`, then `make release`.
 
 A clean build takes longer than one working session, so every stage is
 redone only when the content of its inputs changes, and `make` or `make
@@ -251,8 +280,10 @@ times on the 15-core machine at 8 flow threads, with other jobs beside it
 | Final database, extraction, GDS and reports | 12 |
 | Timing rounds `eco`, `eco_size`, `eco_size2` | 51, 46, 37 |
 | 125 MHz round `eco125_1` | 43 (beside `keep_power`) |
-| Functional ECO `keep_power` | 38 (the round 26, final report and GDS 4, reports 8) |
-| A whole sign-off run | about 50 (about 20 with `--release`) |
+| Functional ECO `keep_power` | 38 (the round 26, final report and GDS 4, reports 8); 31 when built again on 2026-12-21 |
+| Functional ECO `keep_power125` | 31 (beside `keep_power`) |
+| A whole sign-off run | about 50 alone; 74 for each 1.1 run, two side by side at 7 cores (DRC most of it) |
+| The two 1.1 release runs (`--release`), side by side at 7 cores | 24 |
 
 So the 1.0 base takes about 4 h 40 min, the 125 MHz round and the 1.1
 databases follow it one after another, and only the two 1.1 sign-off runs
@@ -275,6 +306,7 @@ that is built and is never committed.
 | `constraints/` | SDC by clock and interface, one file per mode and one for the flow |
 | `flow/` | ORFS settings and the project's hook scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `eco/keep_power/` | release 1.1's change: the RTL and bench patches, the database patch and its bad-input test |
+| `signoff/` | the sign-off configurations and the locked limits |
 | `doc/` | the plan, the interface specification, the design review and the protocol models |
 | `runs/` | the run table, a record of each run that decided something, pictures |
