@@ -74,10 +74,13 @@ diodes and places, as sign-off's `[frozen]` table checks against it.
 
 Release 1.0 is the commit tagged `v1.0`, the last one whose message
 begins "Release 1.0". The two signed-off databases were built from the flow
-of commit 8ec10e7, and later commits changed only the list of 125 MHz
-rounds (one, `eco125_1`), the 125 MHz configuration's round name and
-documents, so `make` rebuilds the same databases. The release runs of both configurations passed
-on them. A clean rebuild on 2026-12-21 gave the base's signed-off database
+of commit 8ec10e7. Up to release 1.0, later commits changed only the list
+of 125 MHz rounds (one, `eco125_1`), the 125 MHz configuration's round name
+and documents; release 1.1 adds its own files, stages and checks and
+leaves the inputs of every 1.0 stage as they were (`make release` at
+12da67f found every 1.0 stage up to date by the content of its inputs). So
+`make` rebuilds the same databases. The release runs of both
+configurations passed on them. A clean rebuild on 2026-12-21 gave the base's signed-off database
 byte for byte and the 125 MHz round with the same flow figures, and `make
 check-rebuild` holds both final databases to the content fingerprints of
 that rebuild in runs/rebuild_fingerprints.txt (runs/eco_size.rst).
