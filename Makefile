@@ -19,7 +19,7 @@ all: flow-eco flow-views
 # The test command: everything that CI runs
 test: ci
 
-ci: model-check function function-keep-power check-keep-power-bench check-xprop check-xprop-test flow-ci flow-check-test ci-scan
+ci: model-check function function-keep-power check-keep-power-bench check-xprop check-xprop-test check-xprop-keep-power flow-ci flow-check-test ci-scan
 
 # In CI the chains are checked on the placed database
 ci-scan: flow-place
@@ -52,8 +52,8 @@ function-keep-power: keep-power-source
 # Every level from a clean checkout to the GDS of both revisions, then the
 # sign-off command on the 120 MHz base (recording its figures in
 # runs/signoff.csv, committed with the run's record) and on each 125 MHz
-# round, and the project's own checks on both final databases. It takes
-# hours.
+# round, the four-state reset simulation of the RTL, and the project's own
+# checks on both final databases. It takes hours.
 signoff: flow-eco flow-eco125
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/oamaru_tdi || true
 	$(MAKE) signoff-eco125-rounds

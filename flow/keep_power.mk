@@ -98,7 +98,7 @@ KEEP_POWER_CONFIGS = oamaru_tdi_keep_power oamaru_tdi_keep_power125
 KEEP_POWER_VARIANTS = $(KEEP_POWER_LAST) $(KEEP_POWER125_LAST)
 KEEP_POWER_RESULTS = build/flow_backend/results/ihp-sg13g2/oamaru_tdi
 
-.PHONY: signoff-keep-power release keep-power-checks
+.PHONY: signoff-keep-power release keep-power-checks check-xprop-keep-power
 
 # Work in progress: a whole run of each 1.1 configuration that records its
 # figures in runs/signoff.csv, one after the other because both write that
@@ -136,9 +136,13 @@ release-%:
 	$(PYTHON) scripts/signoff_verdicts.py PASS build/signoff/$*_release/report.json || exit 1; \
 	mkdir -p build/signoff && echo "$$hash" > build/signoff/$*_release.passed
 
-# The project's own checks on the 1.1 sources and databases
-keep-power-checks: keep-power-source
+# Four-state reset simulation of the 1.1 RTL (the patched sources, not a
+# netlist)
+check-xprop-keep-power: keep-power-source
 	scripts/check_xprop.sh $(KEEP_POWER_SOURCE)/rtl $(CHECKS_BUILD)/xprop_keep_power
+
+# The project's own checks on the 1.1 sources and databases
+keep-power-checks: check-xprop-keep-power
 	for variant in $(KEEP_POWER_VARIANTS); do \
 		$(MAKE) --no-print-directory flow-layout-check LAYOUT_RESULTS=$(KEEP_POWER_RESULTS)/$$variant \
 			BACKEND_REPORTS=build/flow_backend/reports/ihp-sg13g2/oamaru_tdi/$$variant || exit 1; \

@@ -5,20 +5,33 @@ SCAN_ODB ?= build/flow/results/ihp-sg13g2/oamaru_tdi/base/6_final.odb
 
 .PHONY: check-xprop check-xprop-test check-scan check-scan-test
 
-# Four-state simulation of the RTL after both resets
+# Four-state simulation of the RTL through two resets of each domain
 check-xprop:
 	scripts/check_xprop.sh rtl $(CHECKS_BUILD)/xprop
 
-# The same bench on a copy whose est_valid register has lost its reset must
-# find an unknown output.
+# The same bench on three copies of the RTL, each with one register that has
+# lost its reset, must find each in reset: est_valid (unknown in reset and
+# long after the release), iq_ready (unknown only in reset and the first core
+# cycles after the release) and apb_ready (unknown only while presetn is
+# low).
 check-xprop-test:
-	rm -rf $(CHECKS_BUILD)/xprop_broken
-	mkdir -p $(CHECKS_BUILD)/xprop_broken/rtl
+	rm -rf $(CHECKS_BUILD)/xprop_broken $(CHECKS_BUILD)/xprop_iq_ready $(CHECKS_BUILD)/xprop_apb_ready
+	mkdir -p $(CHECKS_BUILD)/xprop_broken/rtl $(CHECKS_BUILD)/xprop_iq_ready/rtl $(CHECKS_BUILD)/xprop_apb_ready/rtl
 	cp rtl/*.v $(CHECKS_BUILD)/xprop_broken/rtl/
+	cp rtl/*.v $(CHECKS_BUILD)/xprop_iq_ready/rtl/
+	cp rtl/*.v $(CHECKS_BUILD)/xprop_apb_ready/rtl/
 	sed -i "/^        out_valid <= 1'b0;$$/d" $(CHECKS_BUILD)/xprop_broken/rtl/tdi_egress.v
+	sed -i "/^        ready <= 1'b0;$$/d" $(CHECKS_BUILD)/xprop_iq_ready/rtl/tdi_ingest.v
+	sed -i "/^        ready <= 1'b0;$$/d" $(CHECKS_BUILD)/xprop_apb_ready/rtl/tdi_regs.v
 	! cmp -s rtl/tdi_egress.v $(CHECKS_BUILD)/xprop_broken/rtl/tdi_egress.v
+	! cmp -s rtl/tdi_ingest.v $(CHECKS_BUILD)/xprop_iq_ready/rtl/tdi_ingest.v
+	! cmp -s rtl/tdi_regs.v $(CHECKS_BUILD)/xprop_apb_ready/rtl/tdi_regs.v
 	! scripts/check_xprop.sh $(CHECKS_BUILD)/xprop_broken/rtl $(CHECKS_BUILD)/xprop_broken
-	grep -q '^XPROP FAIL est_valid = .* unknown at' $(CHECKS_BUILD)/xprop_broken/xprop.log
+	grep -q '^XPROP FAIL est_valid = x not low during rst_n low at' $(CHECKS_BUILD)/xprop_broken/xprop.log
+	! scripts/check_xprop.sh $(CHECKS_BUILD)/xprop_iq_ready/rtl $(CHECKS_BUILD)/xprop_iq_ready
+	grep -q '^XPROP FAIL iq_ready = x not low during rst_n low at' $(CHECKS_BUILD)/xprop_iq_ready/xprop.log
+	! scripts/check_xprop.sh $(CHECKS_BUILD)/xprop_apb_ready/rtl $(CHECKS_BUILD)/xprop_apb_ready
+	grep -q '^XPROP FAIL apb_ready = x not low during presetn low at' $(CHECKS_BUILD)/xprop_apb_ready/xprop.log
 
 # Shift through all eight chains of the layout's netlist
 check-scan:

@@ -3,11 +3,19 @@
 
 module xprop_tb;
 
-// The window opens once the resets have had time to act, and every output
-// is judged in the middle of its own clock's cycle from then on.
-parameter CORE_SETTLE = 50;
-parameter APB_SETTLE = 20;
-parameter CORE_WINDOW = 6000;
+// The control outputs (iq_ready, est_valid, apb_ready, apb_slverr) are judged
+// in the middle of every cycle of their clock from the first rising edge of
+// the run: held low while their own reset is asserted (iq_ready, est_valid,
+// apb_ready) and known in every cycle after each release. The data outputs
+// are judged whenever their valid is high, and scan_out from SCAN_SETTLE core
+// cycles after the first core release. Each reset is asserted a second time
+// in the middle of the traffic, away from its clock's edges.
+parameter RUN_CYCLES = 8000;
+parameter SCAN_SETTLE = 50;
+parameter CORE_RESET_AT = 2600;
+parameter CORE_RESET_CYCLES = 12;
+parameter APB_RESET_AT = 5200;
+parameter APB_RESET_CYCLES = 6;
 
 localparam real CLK_NS = 8.333;
 localparam real PCLK_NS = 20.0;
@@ -100,55 +108,84 @@ function [31:0] xorshift;
 endfunction
 
 // Resets
-// presetn is released first, rst_n a little later, both away from their
-// clock's rising edge.
+// Both resets are low from the start. presetn is released first, rst_n a
+// little later, both away from their clock's rising edge. Each is then
+// asserted once more in the middle of the traffic, rst_n at CORE_RESET_AT
+// and presetn at APB_RESET_AT core cycles after the first core release.
 
+integer run_cycle = 0;
 integer core_cycle = 0;
-integer apb_cycle = 0;
+integer core_releases = 0;
+integer apb_releases = 0;
 reg core_released = 1'b0;
 reg apb_released = 1'b0;
-
-initial begin
-    repeat (10) @(negedge pclk);
-    presetn = 1'b1;
-    apb_released = 1'b1;
-end
 
 initial begin
     repeat (40) @(negedge clk);
     rst_n = 1'b1;
     core_released = 1'b1;
+    core_releases = core_releases + 1;
+    wait (run_cycle == CORE_RESET_AT);
+    @(negedge clk);
+    #(1.1);
+    rst_n = 1'b0;
+    core_released = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    core_released = 1'b1;
+    core_releases = core_releases + 1;
 end
 
+initial begin
+    repeat (10) @(negedge pclk);
+    presetn = 1'b1;
+    apb_released = 1'b1;
+    apb_releases = apb_releases + 1;
+    wait (run_cycle == APB_RESET_AT);
+    @(negedge pclk);
+    #(1.3);
+    presetn = 1'b0;
+    apb_released = 1'b0;
+    repeat (APB_RESET_CYCLES) @(negedge pclk);
+    presetn = 1'b1;
+    apb_released = 1'b1;
+    apb_releases = apb_releases + 1;
+end
+
+// run_cycle counts core cycles from the first core release, core_cycle from
+// the latest one.
 always @(posedge clk) begin
-    if (core_released) begin
+    if (core_releases > 0) begin
+        run_cycle <= run_cycle + 1;
+    end
+    if (!core_released) begin
+        core_cycle <= 0;
+    end else begin
         core_cycle <= core_cycle + 1;
     end
 end
 
-always @(posedge pclk) begin
-    if (apb_released) begin
-        apb_cycle <= apb_cycle + 1;
-    end
-end
-
-wire core_window = core_released && core_cycle >= CORE_SETTLE;
-wire apb_window = apb_released && apb_cycle >= APB_SETTLE;
-
 // IQ source
-// One ensemble in stream order, so that complete groups are read out.
+// One ensemble in stream order from each core release, so that complete
+// groups are read out; the first beat is offered in the first cycle after
+// the release.
 
 integer beat = 0;
 integer accepted = 0;
+integer accepted_last = 0;
 
 always @(posedge clk) begin
     core_state <= xorshift(core_state);
-    if (iq_valid && iq_ready) begin
+    if (core_released && iq_valid && iq_ready) begin
         accepted <= accepted + 1;
+        if (core_releases == 2) begin
+            accepted_last <= accepted_last + 1;
+        end
         beat = beat + 1;
     end
-    if (!core_released || core_cycle < 10) begin
+    if (!core_released) begin
         iq_valid <= 1'b0;
+        beat = 0;
     end else if (!iq_valid || iq_ready) begin
         iq_valid <= core_state[3:0] != 4'd0;
         iq_gate <= beat % 128;
@@ -160,11 +197,14 @@ always @(posedge clk) begin
 end
 
 // APB master
-// Writes CTRL and NOISE_FLOOR once, then reads every register and one
-// unmapped address in turn, with idle cycles in between.
+// After each APB release it writes CTRL and NOISE_FLOOR once, then reads
+// every register and one unmapped address in turn, with idle cycles in
+// between. It starts no transfer while presetn is low; a transfer under way
+// when presetn falls waits for apb_ready.
 
 integer transfers = 0;
 integer reads = 0;
+integer reads_last = 0;
 
 task apb_transfer;
     input write;
@@ -172,6 +212,9 @@ task apb_transfer;
     input [31:0] data;
     begin
         @(posedge pclk);
+        while (presetn !== 1'b1) begin
+            @(posedge pclk);
+        end
         apb_sel <= 1'b1;
         apb_enable <= 1'b0;
         apb_write <= write;
@@ -188,6 +231,9 @@ task apb_transfer;
         transfers = transfers + 1;
         if (!write) begin
             reads = reads + 1;
+            if (apb_releases == 2) begin
+                reads_last = reads_last + 1;
+            end
         end
         apb_state = xorshift(apb_state);
         repeat (apb_state[2:0]) @(posedge pclk);
@@ -195,13 +241,17 @@ task apb_transfer;
 endtask
 
 integer register;
+integer configured = 0;
 
 initial begin
     wait (apb_released);
     repeat (3) @(posedge pclk);
-    apb_transfer(1'b1, 12'h004, 32'h0000_0001);
-    apb_transfer(1'b1, 12'h008, 32'h0000_0010);
     forever begin
+        if (configured < apb_releases) begin
+            configured = apb_releases;
+            apb_transfer(1'b1, 12'h004, 32'h0000_0001);
+            apb_transfer(1'b1, 12'h008, 32'h0000_0010);
+        end
         for (register = 0; register < 8; register = register + 1) begin
             apb_transfer(1'b0, register == 7 ? 12'h100 : register * 4, 32'd0);
         end
@@ -209,60 +259,104 @@ initial begin
 end
 
 // Checks
-// The first unknown ends the run.
+// The first failure ends the run. A reset counts as seen once a rising edge
+// of its clock has come while it is low.
 
 integer estimates = 0;
-integer checked_core = 0;
-integer checked_apb = 0;
+integer estimates_last = 0;
+integer core_in_reset = 0;
+integer core_after_release = 0;
+integer apb_in_reset = 0;
+integer apb_after_release = 0;
+reg core_reset_seen = 1'b0;
+reg apb_reset_seen = 1'b0;
+
+always @(posedge clk) begin
+    core_reset_seen <= rst_n === 1'b0;
+end
+
+always @(posedge pclk) begin
+    apb_reset_seen <= presetn === 1'b0;
+end
 
 task report_unknown;
     input [8*16-1:0] name;
     input [63:0] value;
     begin
-        $display("XPROP FAIL %0s = %0h unknown at %0.3f ns (core cycle %0d, pclk cycle %0d after release)",
-            name, value, $realtime, core_cycle, apb_cycle);
+        $display("XPROP FAIL %0s = %0h unknown at %0.3f ns (core cycle %0d after core release %0d, APB release %0d)",
+            name, value, $realtime, core_cycle, core_releases, apb_releases);
+        $finish;
+    end
+endtask
+
+task report_not_low;
+    input [8*16-1:0] name;
+    input value;
+    input [8*8-1:0] reset;
+    begin
+        $display("XPROP FAIL %0s = %0b not low during %0s low at %0.3f ns (after core release %0d, APB release %0d)",
+            name, value, reset, $realtime, core_releases, apb_releases);
         $finish;
     end
 endtask
 
 always @(negedge clk) begin
-    if (core_window && checked_core < CORE_WINDOW) begin
-        checked_core = checked_core + 1;
+    if (rst_n === 1'b0 && core_reset_seen) begin
+        core_in_reset = core_in_reset + 1;
+        if (iq_ready !== 1'b0) report_not_low("iq_ready", iq_ready, "rst_n");
+        if (est_valid !== 1'b0) report_not_low("est_valid", est_valid, "rst_n");
+    end else if (rst_n === 1'b1) begin
+        core_after_release = core_after_release + 1;
         if (^iq_ready === 1'bx) report_unknown("iq_ready", iq_ready);
         if (^est_valid === 1'bx) report_unknown("est_valid", est_valid);
-        if (^scan_out === 1'bx) report_unknown("scan_out", scan_out);
-        if (est_valid === 1'b1) begin
-            if (^est_data === 1'bx) report_unknown("est_data", est_data);
-            if (^est_group === 1'bx) report_unknown("est_group", est_group);
-            if (^est_gate === 1'bx) report_unknown("est_gate", est_gate);
-            if (est_ready === 1'b1) begin
-                estimates = estimates + 1;
+    end
+    if (est_valid === 1'b1) begin
+        if (^est_data === 1'bx) report_unknown("est_data", est_data);
+        if (^est_group === 1'bx) report_unknown("est_group", est_group);
+        if (^est_gate === 1'bx) report_unknown("est_gate", est_gate);
+        if (est_ready === 1'b1) begin
+            estimates = estimates + 1;
+            if (core_releases == 2) begin
+                estimates_last = estimates_last + 1;
             end
         end
+    end
+    if (run_cycle >= SCAN_SETTLE) begin
+        if (^scan_out === 1'bx) report_unknown("scan_out", scan_out);
     end
 end
 
 always @(negedge pclk) begin
-    if (apb_window && checked_core < CORE_WINDOW) begin
-        checked_apb = checked_apb + 1;
+    if (presetn === 1'b0 && apb_reset_seen) begin
+        apb_in_reset = apb_in_reset + 1;
+        if (apb_ready !== 1'b0) report_not_low("apb_ready", apb_ready, "presetn");
+    end else if (presetn === 1'b1) begin
+        apb_after_release = apb_after_release + 1;
         if (^apb_ready === 1'bx) report_unknown("apb_ready", apb_ready);
         if (^apb_slverr === 1'bx) report_unknown("apb_slverr", apb_slverr);
-        if (^scan_out === 1'bx) report_unknown("scan_out", scan_out);
         if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_write === 1'b0 && apb_ready === 1'b1) begin
             if (^apb_rdata === 1'bx) report_unknown("apb_rdata", apb_rdata);
         end
     end
+    if (run_cycle >= SCAN_SETTLE) begin
+        if (^scan_out === 1'bx) report_unknown("scan_out", scan_out);
+    end
 end
 
 // Verdict
-// A window without traffic on every interface proves nothing, so it fails.
+// A run without both resets seen twice, or without traffic on every
+// interface after the last releases, proves nothing, so it fails.
 
 initial begin
-    wait (checked_core == CORE_WINDOW);
-    $display("XPROP window: %0d core cycles, %0d pclk cycles, %0d IQ beats, %0d estimates, %0d APB reads",
-        checked_core, checked_apb, accepted, estimates, reads);
-    if (accepted == 0 || estimates == 0 || reads == 0) begin
-        $display("XPROP FAIL traffic missing in the window");
+    wait (run_cycle == RUN_CYCLES);
+    $display("XPROP core: %0d cycles judged in reset, %0d after release; %0d IQ beats, %0d estimates (%0d and %0d after the second release)",
+        core_in_reset, core_after_release, accepted, estimates, accepted_last, estimates_last);
+    $display("XPROP APB: %0d pclk cycles judged in reset, %0d after release; %0d reads (%0d after the second release)",
+        apb_in_reset, apb_after_release, reads, reads_last);
+    if (core_releases != 2 || apb_releases != 2) begin
+        $display("XPROP FAIL %0d core and %0d APB releases, 2 of each expected", core_releases, apb_releases);
+    end else if (accepted_last == 0 || estimates_last == 0 || reads_last == 0) begin
+        $display("XPROP FAIL traffic missing after the second releases");
     end else begin
         $display("XPROP PASS");
     end
@@ -271,8 +365,8 @@ end
 
 // Watchdog
 initial begin
-    #((CORE_WINDOW + CORE_SETTLE + 1000) * CLK_NS);
-    $display("XPROP FAIL watchdog expired after %0d core cycles", core_cycle);
+    #((RUN_CYCLES + 1000) * CLK_NS);
+    $display("XPROP FAIL watchdog expired after %0d core cycles", run_cycle);
     $finish;
 end
 
