@@ -411,6 +411,14 @@ The last of these first failed to plant, since the timing rounds leave the
 tree's cells dont_touch; ``scripts/frozen_dump.tcl`` now clears that in its
 own session before it resizes the buffer.
 
+The reset simulation is a check of the RTL; no netlist of either database
+was simulated. Its stricter bench of commit a0d6585 (the control outputs
+judged low in their own reset and known from the first cycle after each
+of two releases of each reset) passed on the patched RTL on 2026-12-21
+(``make check-xprop-keep-power``): 51 core cycles judged in reset and
+7,988 after release, 15 and 3,334 pclk cycles, 6,298 IQ beats, 711
+estimates and 498 reads.
+
 Release runs
 ~~~~~~~~~~~~
 

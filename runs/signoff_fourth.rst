@@ -120,8 +120,8 @@ boxes. The verdict line::
 
 Both open checks failed only under rows of signoff/pending. The run wrote
 its figures to runs/signoff.csv. ``make signoff`` then ran the project's own
-checks on the final database: the four-state reset simulation passed, the
-layout check passed and failed on its three planted faults, and the scan
+checks: the four-state reset simulation of the RTL passed, and on the
+final database the layout check passed and failed on its three planted faults, and the scan
 shift passed through all eight chains and failed on its two planted faults.
 ``make signoff-margin8`` timed the same database at 8.0 ns with sign-off's
 own setup check: -0.466 ns on 17 endpoints, 1.936 ns in all, the same worst

@@ -79,8 +79,8 @@ checked, and LVS passed with the same black boxes. The verdict line::
 
 'open' marks checks whose every miss stands in signoff/pending. The run
 wrote its figures to runs/signoff.csv. After it, ``make signoff`` ran the
-project's own checks on the final database: the four-state reset
-simulation passed, the layout check passed and failed on its three planted
+project's own checks: the four-state reset simulation of the RTL passed,
+and on the final database the layout check passed and failed on its three planted
 faults, and the scan shift passed through all eight chains and failed on
 its two planted faults.
 

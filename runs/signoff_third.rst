@@ -68,8 +68,8 @@ slack failed on the setup miss, which signoff/pending lists, and on the two
 hold rows of signoff/pending, which nothing failed under any more; those
 rows are now removed, and every remaining miss stands in signoff/pending.
 The run wrote its figures to runs/signoff.csv. After it, ``make signoff``
-ran the project's own checks on the final database: the four-state reset
-simulation passed, the layout check passed and failed on its three planted
+ran the four-state reset simulation of the RTL, which passed, and the
+project's own checks on the final database: the layout check passed and failed on its three planted
 faults, and the scan shift passed through all eight chains and failed on its
 two planted faults.
 

@@ -88,7 +88,8 @@ that rebuild in runs/rebuild_fingerprints.txt (runs/eco_size.rst).
 `make signoff` was not run as one command for these figures. Its parts were
 run one at a time on the same databases: `make flow-eco` and `make
 flow-eco125`, the sign-off runs named above, `scripts/eco125_record.py`,
-the project's own checks on both databases, `make check-eco125-frozen` with
+the reset simulation of the RTL, the project's own checks on both
+databases, `make check-eco125-frozen` with
 its test, `make signoff-margin8` and `make flow-views`.
 
 Closed:
@@ -112,10 +113,12 @@ Closed:
   moved (runs/eco125_rounds.rst, runs/eco125_rounds.csv);
 - the hand-off views of both revisions (`make flow-views`) and the notes
   for the chip's top (doc/integration.rst);
-- the project's own checks on both final databases: the four-state reset
-  simulation, the scan shift through all eight chains, the layout check
-  (keep-out, layers, TopMetal2) and the macro and grid comparison of the
-  125 MHz round with its start, each seen to fail on planted faults.
+- the four-state reset simulation, which is a check of the RTL: no netlist
+  of a database has been simulated with it;
+- the project's own checks on both final databases: the scan shift through
+  all eight chains, the layout check (keep-out, layers, TopMetal2) and the
+  macro and grid comparison of the 125 MHz round with its start;
+- each of these checks seen to fail on planted faults.
 
 Open, and weaknesses found on the way:
 - The layout still puts lane word-select logic and transfer registers in
@@ -133,6 +136,9 @@ Open, and weaknesses found on the way:
 - The views' Liberty models hold no on-chip variation, so at the block's
   inputs they read hold up to about 150 ps better than flat timing with
   the 5% derates (doc/integration.rst, Hand-off views).
+- The four-state reset simulation runs on the RTL only. No netlist of a
+  database has been simulated with it, so a reset lost in synthesis or in
+  an ECO round would not show there.
 - Mutants 6, 16, 21, 90 and 99 survive, each with the test that was tried
   and why it cannot kill them (runs/mutants.rst).
 
@@ -181,7 +187,8 @@ databases, and the frozen design's files stay as they are:
 | Added and moved | at most 0.5% of 48,763 | 21 added, 0 moved, 1 removed: 0.043% | the same: 0.043% | the same runs (`[frozen]` 0 changes, goal `eco_changed_pct`) |
 | Power, typical corner | recorded | 65.12 mW | 67.70 mW | the same runs |
 | Frozen macros, grid and clock tree cells | as at the start | 8 macros, 9,147 shapes, 2,321 clock cells unchanged | the same | `make keep-power-checks`, 12da67f |
-| Scan shift, layout, reset simulation | pass | pass (chains 894 to 897 and 197) | pass | `make keep-power-checks`, 12da67f |
+| Scan shift, layout | pass | pass (chains 894 to 897 and 197) | pass | `make keep-power-checks`, 12da67f |
+| Reset simulation of the 1.1 RTL (a check of the RTL; no netlist simulated) | no unknown control output | pass | same sources | `make check-xprop-keep-power`, a0d6585 |
 | Views: stand-alone SDC, Liberty models | within 1 ps, 10 ps | 0.00 ps, 0.5 ps | 0.00 ps, 0.5 ps | `make flow-views` and `make check-views`, e8d9fb5 |
 | Full sign-off | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | whole runs, ae68a16 |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) | `make release`, 12da67f |
@@ -199,7 +206,8 @@ bad patch (doc/design_review.rst, Review of release 1.1).
 Closed for 1.1: the specification, both patches, the 1.1 netlist, the
 bench, coverage and mutants on the patched sources, both 1.1 databases with
 whole sign-off runs that passed (`--record`), the record of the change, the
-project's checks on both databases, the stand-alone SDC and model check of
+project's checks on both databases, the reset simulation of the 1.1 RTL,
+the stand-alone SDC and model check of
 the views of all four databases, the rebuild check, and the release target.
 
 Both 1.1 databases are signed off: `make release` ran `signoff run
@@ -235,7 +243,7 @@ It runs the model self-test, `signoff run signoff/oamaru_tdi.toml --only
 lock,design,bench,mutants,coverage`, the same on release 1.1's patched
 sources (`make function-keep-power`), the 1.1 bench on 1.0's RTL, which
 must fail in `config` and `registers` (`make check-keep-power-bench`), the
-four-state reset simulation, the flow through
+four-state reset simulation of the RTL and of the 1.1 RTL, the flow through
 detailed placement with its floorplan check, `signoff run --early` on the
 placed database, and the scan shift simulation on that database. Each of the
 project's own checks is also run once on a planted fault, which it must find.
@@ -245,13 +253,14 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make` | the flow to the filled GDS (`build/flow/` to placement, `build/flow_backend/` from the clock tree), the base's timing ECO rounds on the routed database (`make flow-eco`: variants `eco`, `eco_size`, `eco_size2`), the 125 MHz round (`make flow-eco125`) and the hand-off views of both revisions in `build/views/120mhz/` and `build/views/125mhz/` (GDS, LEF, Liberty at three corners, each written in a session of its own, netlist, SPEF, SDC) |
-| `make signoff` | both revisions, then `signoff run signoff/oamaru_tdi.toml --record`, a whole `signoff run signoff/oamaru_tdi_eco125.toml` of each 125 MHz round with `runs/eco125_rounds.csv` written from their reports (`scripts/eco125_record.py`), the project's checks on both final databases, `make check-eco125-frozen` and `make signoff-margin8` |
+| `make signoff` | both revisions, then `signoff run signoff/oamaru_tdi.toml --record`, a whole `signoff run signoff/oamaru_tdi_eco125.toml` of each 125 MHz round with `runs/eco125_rounds.csv` written from their reports (`scripts/eco125_record.py`), the reset simulation of the RTL, the project's checks on both final databases, `make check-eco125-frozen` and `make signoff-margin8` |
 | `make signoff-margin8` | `signoff run signoff/oamaru_tdi_margin8.toml --only slack`: sign-off's setup of the base database with the core clock at 8.0 ns |
 | `make flow-eco125` | the 125 MHz timing ECO round on the base database (variant `eco125_1`, `flow/eco_size.tcl` at 8.0 ns), signed off by `signoff/oamaru_tdi_eco125.toml` |
 | `make check-eco125-frozen` | macro places and the grid's Metal1, Metal5 and TopMetal1 shapes of the last 125 MHz round against the base (`check-eco125-frozen-test` plants a moved macro and a cut strap) |
+| `make check-xprop`, `make check-xprop-keep-power` | the four-state reset simulation in Icarus of the RTL and of the 1.1 RTL (`tb/xprop_tb.v`; no netlist): two resets of each domain, `iq_ready`, `est_valid` and `apb_ready` low in their own reset from its first clock edge, and these and `apb_slverr` known in every cycle after each release; `check-xprop-test` plants three registers without reset (`est_valid`, `iq_ready`, `apb_ready`), which it must find |
 | `make keep-power-source`, `make keep-power-synth` | release 1.1's patched copy of the sources in `build/keep_power/src`, and its synthesized netlist |
 | `make flow-keep-power`, `make flow-keep-power125` | the functional ECO of release 1.1 on the base (`eco_size2`) and on the 125 MHz round (`eco125_1`), variants `keep_power` and `keep_power125` |
-| `make signoff-keep-power` | a whole `--record` run of both 1.1 configurations, one after the other, and the project's checks on both 1.1 databases (an OPEN verdict passes) |
+| `make signoff-keep-power` | a whole `--record` run of both 1.1 configurations, one after the other, the reset simulation of the 1.1 RTL and the project's checks on both 1.1 databases (an OPEN verdict passes) |
 | `make release` | the release: `signoff run --release` of both 1.1 configurations side by side, then the project's checks on the 1.1 sources and databases; it fails unless both give SIGNOFF PASS, and a run that passed on the same inputs is not repeated |
 | `make record-keep-power` | runs/functional_eco.csv from sign-off's reports: `--only slack` on both 1.0 databases, the whole 1.1 runs and each round's own reports |
 | `make check-eco-fanout-test` | the functional ECO's own fanout and port-buffer check, which must stop a patch with one load too many (FLW-0891); needs the base database |
