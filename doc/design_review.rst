@@ -55,9 +55,12 @@ plan or answered, and each has a testbench run or a flow run that covers it.
        held ``NOISE_FLOOR`` word while the core captures it, giving a mixed or
        metastable value. A core reset does the same to the status word.
      - medium
-     - Sending hold registers have no reset and change only at a handshake
-       step. Only toggles and receiving copies are reset. Status crosses as
-       level snapshots.
+     - Sending hold registers have no reset. A held word changes at a
+       handshake step and once at the start of its sender's reset, and the
+       receiver takes a word over only when two successive handshakes deliver
+       it, which discards a word captured then. Only toggles, their
+       synchronizers and receiving copies are reset. Status crosses as level
+       snapshots.
      - Bench runs ``test=apb_reset`` and ``test=core_reset`` (each reset alone
        during a configuration change); sign-off crossings check
    * - A centre band of 415 um held the lanes, transfer registers, averaging

@@ -395,9 +395,10 @@ cross as held words behind a toggle handshake that repeats without pause.
        ``status_ack``
 
 Each toggle passes through a ``tdi_sync`` two-flop synchronizer. The held
-words have no reset and change only at a handshake step, and the receiver
-takes a word over only when two successive handshakes deliver the same value
-(Oamaru-TDI design plan, section Registers and crossings). In the SDC each
+words have no reset and change at a handshake step, and once at the start of
+their sender's reset; the receiver takes a word over only when two successive
+handshakes deliver the same value, which discards a word captured as it
+changed (Oamaru-TDI design plan, section Registers and crossings). In the SDC each
 path between the two clocks is bounded by ``set_max_delay 8.0
 -ignore_clock_latency`` in both directions and has its hold check cut
 (``constraints/func.sdc``). Shift mode bounds the paths between
@@ -419,7 +420,9 @@ entries of ``signoff/oamaru_tdi.toml``:
      - Handshake toggles
    * - ``qualified``
      - ``u_regs.config_hold``, ``u_regs.status_hold``
-     - Held words, stable between handshake steps
+     - Held words, changed at a handshake step or once at the start of
+       their sender's reset, taken over only when two successive handshakes
+       deliver the same word
    * - ``reset`` (functional mode)
      - ``rst_n``, ``presetn``
      - Asynchronous resets released through the reset synchronizers

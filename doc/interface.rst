@@ -204,8 +204,13 @@ with ``est_group`` set to the group. Beats of two groups never interleave.
 Slot ownership and back-pressure
 --------------------------------
 
-A complete group owns its memory words until they have been read, and
-``iq_ready`` falls for a beat whose word still belongs to one. The memory
+A complete group owns its memory words until they have been read. Accepted
+beats enter a two-beat input buffer in order. A beat whose word still belongs
+to a complete group waits at the buffer's head until that gate has been
+read, and the beat behind it waits with it, whatever its own word; a head
+beat whose word is free is written within two cycles. ``iq_ready`` is low
+while the buffer holds two beats, so up to two beats are accepted before it
+falls. The memory
 holds one ensemble, 16 runs of 128 words, and the words that a run is
 written to alternate between two layouts from one ensemble to the next: the
 run of group g and transmit t takes, in one layout, the words that the run of
@@ -213,7 +218,7 @@ group t and transmit g took in the other (the layouts are transposed).
 
 So the words of transmit t of the next ensemble, for all four groups, are
 those of group t of the previous ensemble, and a beat of transmit t and gate
-k waits, with ``iq_ready`` low, while group t is complete and its gate k has
+k waits while group t is complete and its gate k has
 not yet been read. Reading group 0 frees the words for transmit 0 of all four
 groups, and so on, so the next ensemble's runs follow the reads gate by gate
 and no run waits for a group that is read after it.
@@ -224,15 +229,16 @@ reset starts the first layout. When no beat of transmit 0 is accepted between
 two ensembles (all four transmit 0 runs lost, for example), the layout does
 not change, and a beat of group g, transmit t and gate k then waits while
 group g is complete in the same layout and its gate k has not yet been read.
-In every case a beat waits for exactly the complete group whose word it would
-overwrite.
+In every case a head beat waits for exactly the complete group whose word it
+would overwrite.
 
 When a memory read and a beat's write meet in one cycle, the read goes first
 and the write follows one cycle later. This is not visible at the ports except
 as a cycle of ``iq_ready`` low now and then.
 
 The reader starts a gate only when the output FIFO (16 beats) has room for
-every gate in flight. With ``est_ready`` low the FIFO fills, the reader stops,
+every gate in flight; within a group at most 14 beats wait in it, since a
+gate's estimate needs the two gates after it. With ``est_ready`` low the FIFO fills, the reader stops,
 writes to a complete group stop at its unread gates, and ``iq_ready`` falls. No
 beat or estimate is lost, however long ``est_ready`` stays low.
 
@@ -253,7 +259,8 @@ cycle, so an ensemble needs at least 2,048 + 512 = 2,560 cycles, 5.0 cycles a
 gate.
 A source that offers a beat at most every 6 / ``LANES`` cycles (every third
 cycle at two lanes, which is what a beamformer can deliver when a gate spans
-one sample of the 40 MS/s ADC) is never held back: with an always-ready sink
+one sample of the 40 MS/s ADC; at four lanes, at most two beats in any three
+cycles) is never held back: with an always-ready sink
 and the configuration in place, ``iq_ready`` stays high throughout.
 
 The testbench measures three figures in its sustained workload (source always
@@ -371,7 +378,8 @@ register is selected by ``apb_addr[11:2]``, and ``apb_addr[1:0]`` are ignored.
 Reads of unused bits return 0. Writes to read-only registers are ignored
 without an error. An unmapped address reads 0, ignores a write and raises
 ``apb_slverr`` in the access phase. ``apb_slverr`` is low in every other
-cycle, and ``apb_rdata`` is only defined in the access phase of a read.
+cycle, and ``apb_rdata`` is only defined in the access phase of a read. A
+read returns the register as it stood in the setup phase.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +429,15 @@ cycle, and ``apb_rdata`` is only defined in the access phase of a read.
      - Bits [15:0]: complete groups whose read has started since the last
        core reset, wrapping
 
-The counters live in the core and reach the APB bank as snapshots of all
-three words at once. A snapshot is taken over only when two successive
-handshakes deliver the same value, so a count that stays unchanged for 300 ns
-is visible in the registers within the next 300 ns. ``STATUS.TAG_ERROR`` is set
+The counters live in the core: ``TAG_ERRORS`` changes within two core
+cycles of the handshake of a beat with a tag error, ``DROPPED`` within two
+core cycles of the write of the beat that decides a dropped group (which can
+wait in the input buffer), and ``GROUPS_READ`` within two core cycles of the
+start of a group's read. They reach the APB bank as snapshots of all three words at once. A
+snapshot is taken over only when two successive handshakes deliver the same
+three counts, so the counts are visible in the registers within 300 ns once
+all three have stayed unchanged for 300 ns. While any of them keeps
+changing, none of the three registers changes. ``STATUS.TAG_ERROR`` is set
 when a snapshot of ``TAG_ERRORS`` differs from the previous one and is not 0,
 and ``STATUS.DROPPED`` likewise from ``DROPPED``. The first snapshot after an APB reset only loads the
 counters. Writing 1 to a ``STATUS`` bit clears it. When a write clears a bit in
@@ -435,13 +448,14 @@ Configuration changes
 
 ``CTRL`` and ``NOISE_FLOOR`` reach the core as one word through a handshake
 that repeats without pause. The core takes a word over when two successive
-handshakes deliver it, so a write takes effect in the core within 300 ns of
-its access phase. Successive handshakes are at least three ``pclk`` cycles
+handshakes deliver it, so the last word written takes effect in the core
+within 300 ns of the ``pclk`` edge that completes its write. Successive handshakes are at least three ``pclk`` cycles
 apart, so a value that the registers hold for fewer than three ``pclk``
 cycles never reaches the core.
 
 Writing ``CTRL.ENABLE`` to 0 makes ``iq_ready`` fall within 40 core cycles of
-the write's access phase and stay low. Beats accepted before that are written
+the ``pclk`` edge that completes that write, or the last later write that
+changes ``CTRL`` or ``NOISE_FLOOR``, and stay low. Beats accepted before that are written
 as usual, and complete groups are read out and leave the block. Writing 1
 resumes acceptance, and a run that was paused between two beats continues
 without a tag error.
@@ -467,7 +481,8 @@ A core reset (``rst_n`` low) alone clears the marks, the read queue, the
 reader, the datapath, the output FIFO and the counters, and leaves the APB
 registers as they are. While it is asserted ``iq_ready`` and ``est_valid`` are
 low. After its release ``iq_ready`` stays low until the first copy of the
-configuration has arrived from the APB bank (two handshakes, at most 300 ns),
+configuration has arrived from the APB bank (two handshakes, at most 300 ns
+after the later of the two releases),
 so a beat offered in the first cycle after the release waits and is then
 accepted. Estimates in flight at the reset are lost. A group whose
 runs were cut by the reset drops when its transmit 3 ends.
@@ -475,7 +490,9 @@ runs were cut by the reset drops when its transmit 3 ends.
 An APB reset (``presetn`` low) alone returns every register to its reset
 value, clears ``STATUS`` and holds ``apb_ready`` low. ``apb_ready`` rises at the
 third ``pclk`` rising edge after the release (the first in test mode), so an access started in the first cycle
-after the release completes when ``apb_ready`` rises. The core keeps running
+after the release completes when ``apb_ready`` rises. An access whose access
+phase is pending when ``presetn`` falls completes, with its effect, when
+``apb_ready`` rises after the release. The core keeps running
 and takes the reset values of ``CTRL`` and ``NOISE_FLOOR`` through the
 handshake within 300 ns of the release. A copy of the configuration is never torn by either reset: the core
 sees either the old or the new word, never a mix.

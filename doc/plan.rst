@@ -269,14 +269,18 @@ The APB bank lives in the ``pclk`` domain. ``CTRL`` and ``NOISE_FLOOR`` cross
 to the core as one held word with a toggle handshake that repeats
 continuously, and the three core counters cross back the same way as whole
 snapshots, never as event pulses. On each side the sending hold registers have
-no reset and change only at a handshake step, and only the toggles, their
-synchronizers and the receiving copies are reset. A reset of the sender
-therefore never changes a word while the receiver loads it. A reset of the
-receiver is different: when both toggles were equal, the sender can still see
-the old acknowledge for two cycles and step, changing the held word while the
-freshly reset receiver loads it. The receiver therefore takes a word over only
-when two successive handshakes deliver the same value, which costs one round
-trip (about 90 ns) of latency and filters out a torn word. Every toggle crosses through a ``tdi_sync`` two-flop
+no reset, and only the toggles, their synchronizers and the receiving copies
+are reset. A held word changes at a handshake step, and once more at the
+start of its sender's reset, which clears the request toggle and the
+acknowledge synchronizer, so the sender steps at its first clock edge in
+reset while the receiver may be loading the word. A reset of the receiver can
+do the same: when both toggles were equal, the sender can still see the old
+acknowledge for two cycles and step, changing the held word while the freshly
+reset receiver loads it. The receiver therefore takes a word over only when
+two successive handshakes deliver the same value, which costs one round trip
+(about 90 ns) of latency and discards a word captured as it changed; a
+metastable capture has a whole cycle of the receiver's clock to settle before
+it is compared or used. Every toggle crosses through a ``tdi_sync`` two-flop
 synchronizer, and each crossing is bounded in the constraints by a maximum
 delay of one core period rather than cut.
 

@@ -86,7 +86,7 @@ reason = "toggles of the configuration and status handshakes"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.config_hold", "u_regs.status_hold"]
-reason = "held words, stable from one handshake step to the next and loaded when the synchronized toggle steps"
+reason = "held words, changed at a handshake step or once at the start of their sender's reset, loaded when the synchronized toggle steps and taken over only when two successive handshakes deliver the same word"
 
 # Register map
 # The upper half of the read word is the ID register's constant code in
