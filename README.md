@@ -49,6 +49,7 @@ below.
 | Power | recorded | 65.09 mW at the typical corner, workload run | 67.67 mW | sign-off runs above |
 | Static IR drop | 3% per rail | 0.105% VDD, 0.113% VSS, fed over the block's TopMetal1 pins | 0.109% VDD, 0.117% VSS | sign-off runs above |
 | DRC and LVS | clean | clean (590 KLayout rules in the release run, 862 in the run of `eco_size`) | clean (862 rules, and 590 in the release run) | sign-off runs above |
+| Control outputs after reset | none unknown, four-state simulation (Icarus) | none unknown in the RTL, through two resets of each domain; a check of the RTL, no netlist simulated | same RTL | `make check-xprop`, a0d6585 |
 | Bench coverage | 90% of lines and branches | 100% and 100% | same RTL | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | same RTL | sign-off runs above |
 
@@ -113,8 +114,9 @@ Closed:
   moved (runs/eco125_rounds.rst, runs/eco125_rounds.csv);
 - the hand-off views of both revisions (`make flow-views`) and the notes
   for the chip's top (doc/integration.rst);
-- the four-state reset simulation, which is a check of the RTL: no netlist
-  of a database has been simulated with it;
+- the four-state reset simulation (`make check-xprop`, passed at a0d6585),
+  which is a check of the RTL: no netlist of a database has been simulated
+  with it;
 - the project's own checks on both final databases: the scan shift through
   all eight chains, the layout check (keep-out, layers, TopMetal2) and the
   macro and grid comparison of the 125 MHz round with its start;
